@@ -438,6 +438,11 @@ Where requests meet
      - a response always comes; error or performed is free until the node
        has seen the release, at most four ring cycles plus two cycles of the
        domain's clock after it
+   * - an access that timed out in a node whose domain later acknowledges
+     - the late access is still carried out in the domain; until then, or
+       until that domain is reset, every access to the same node is answered
+       with an error, because the node's address and data lines are shared
+       between its domains and must hold
    * - a host request in the first cycle after ``ring_rst_n`` ends
      - ``reg_req_ready`` rises within three ring cycles of the release;
        the request is then taken and performed
@@ -458,3 +463,5 @@ Reset values of outputs
      - 0 while ``ring_rst_n`` is asserted
    * - ``scan_out``
      - functional mode: don't care
+
+``scan_clk`` must be held low or running in functional mode.

@@ -170,20 +170,27 @@ PHY words are ignored while ``rx_rst_n`` is asserted.
 Bit window
 ~~~~~~~~~~
 
-The window holds the newest 97 bits, the new word and the 65 bits before it, so
-that every 66-bit block that ends in the newest word is visible.
+The window holds the newest 155 bits. The newest 97 (the new word and the 65
+bits before it) make every 66-bit block that ends in the newest word visible.
+The 58 bits before those are the descrambler's history, so the block taken in
+the cycle of lock is already descrambled correctly and the descrambler keeps
+no state of its own.
 
 Lock search
 ~~~~~~~~~~~
 
 ``LOCK_OFFSETS`` candidate engines each follow one header offset modulo 66.
-The RTL parameter ranges from 33 to 66, and the built lane uses 66. An engine
+The RTL parameter ranges from 33 to 66, and the built lane uses 66. A 32-bit
+step splits the 66 offsets into an even and an odd set of 33, so rotation by
+wiring serves 33 or 66 engines. Any value from 33 to 65 builds 33 engines,
+which search the even offsets in the first pass and the odd offsets, one bit
+later, in the second. An engine
 counts consecutive valid sync headers at its offset, and is cleared by an
 invalid one. The first engine to reach 64 wins. A 66-way priority select picks
 the lowest-numbered winning offset, and the aligner takes it in the same
 cycle. With fewer engines than 66, the offsets are searched in
-``ceil(66 / LOCK_OFFSETS)`` passes of 64 headers each, so lock takes about
-0.4 us at 66 engines and about 0.8 us at 33.
+two passes of 64 headers each, so lock takes about 0.4 us at 66 engines
+(133 to 137 ``rx_clk`` cycles) and up to about 0.84 us at 33.
 
 Engines are held in a frame relative to the newest word, so that each engine
 always reads fixed window bits and the whole set rotates by 32 positions each
@@ -208,7 +215,7 @@ Error-rate monitor
 ~~~~~~~~~~~~~~~~~~
 
 While locked, 16 invalid headers within the BER window raise ``hi_ber``. A
-window with fewer than 16 clears it. The window length is the ``BER_WINDOW``
+window with fewer than 16 clears it, and so does lock loss. The window length is the ``BER_WINDOW``
 register in ``rx_clk`` cycles, 40,288 at reset (125 us), so that tests can
 shorten it. ``hi_ber`` is reported in the status and counted. It does not
 change the data path.
@@ -277,8 +284,11 @@ states.
 - Run: in each read slot, one entry is read, unless the fill is at or below
   the low watermark, when the slot yields an inserted idle block instead
   (counted).
-- Drain: after a link-down entry is read, every read slot reads one entry
-  until the buffer is empty, then the side returns to Wait.
+- Drain: after a link-down entry is read, or once loss of signal is seen
+  (synchronized) in Wait or Run, every read slot reads one entry until the
+  buffer is empty, then the side returns to Wait. Loss of signal must start
+  Drain by itself, because a side in Wait below the start level, or in Run at
+  the low watermark, would otherwise never reach the link-down entry.
 
 Watermarks
 ~~~~~~~~~~
@@ -344,9 +354,12 @@ Packing
 Packet words are packed into 128-bit output words, four packet words each, the
 header in bits ``[31:0]`` of the first word, payload word 0 in ``[63:32]`` and
 so on. The last word carries ``out_eop`` and ``out_dwords``, the number of
-valid 32-bit words minus one. Unused words of the last output word are zero. A
+valid 32-bit words minus one, and other packet words carry 3. Marker and
+stream-break words carry 0. Unused words of the last output word are zero. A
 packet cut by lock loss, a header error, a return to Hunt or a reset ends with
-an ``out_abort`` word.
+an ``out_abort`` word. Every rx reset seen on the core side sends exactly one
+stream-break word, with or without an open packet. A core reset alone sends
+none.
 
 Output
 ~~~~~~
@@ -578,8 +591,12 @@ Idle
 ----
 
 With ``phy_los``, the lane gates its rx tree once the link-down entry is
-written, and its core tree once the buffer is empty and the packet aborted.
-``stat_idle`` is then high. The top gates a port's branch when both its lanes
+written, and its core tree once the buffer is empty, the read side is back in
+Wait, the core pipeline and output queue are empty, delineation is in Hunt
+(the packet is aborted) and no reset hold is running. ``stat_idle`` is then
+high. A link-down entry that arrives after the core tree stops wakes the core
+side, which drains it. A lane that starts with loss of signal writes no
+link-down entry, so idle does not wait for one. The top gates a port's branch when both its lanes
 are idle, every chunk is free, and the write queues, record queues, prefetch,
 skid and output registers are empty, so that no word is left valid behind a
 stopped clock. A lane and a port wake up when the signal returns. The ring

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who read only the
+requirements and the plan. Each finding below was checked against the plan,
+and the fix is part of the specification. A second round of cases, also found
+by reading, is entered in the second table. Run names refer to the runs of the
+top testbench (``tb/pcs_top_tb.sv``) unless a file is named.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane unplugged at power-on has its rx tree gated, so synchronous
+       resets never act and the core reads never-written entries. A core
+       reset during idle leaves the rx write pointer stale.
+     - high
+     - Every idle gate is held open while its domain is in reset and for 16
+       cycles after. The PHY keeps ``rx_clk`` running.
+     - run ``idle`` (reset with loss of signal on some lanes, then plug in);
+       four-state reset check
+   * - R2
+     - The only flop that samples ``phy_los`` sits behind the gate it
+       closes, so a lane never wakes.
+     - high
+     - Loss of signal, gate enables and ``stat_idle`` are sampled on
+       ungated root branches.
+     - run ``idle`` (entry and exit on every lane, traffic after wake-up)
+   * - R3
+     - A cable pulled mid-packet leaves lock at 1, the packet is never
+       aborted and idle is never reached.
+     - high
+     - Loss of signal forces lock loss and writes a link-down entry. The
+       core aborts the packet, drains to empty, then gates.
+     - run ``errors`` (loss of signal at random points in a packet)
+   * - R4
+     - An access to a gated or reset domain never gets an acknowledge, so
+       the ring hangs.
+     - high
+     - Registers sit on ungated branches. The node answers with an error at
+       once for a domain in reset and after 64 cycles.
+     - runs ``idle`` and ``resets`` (accesses to idle and resetting domains,
+       and in the first cycle after each reset)
+   * - R5
+     - A marker carried only in a header word was lost with a dropped
+       packet, and a dropped packet broke the alternation.
+     - high
+     - Per-channel record queues with packet, dropped and marker records.
+       Bounded marker wait. Resynchronization on every break.
+     - Murphi model of the merge (``make model``); run ``bonded``
+   * - R6
+     - Two LEN 0 packets on both lanes give four writes in two cycles into
+       one write port.
+     - high
+     - Write arbiter with a two-word queue per channel.
+     - run ``short``
+   * - R7
+     - Fixed regions per channel hold three maximum packets each.
+     - medium
+     - Shared pool, superseded by the chunked buffer of case S1.
+     - run ``drain`` (seven maximum packets held, the eighth dropped)
+   * - R8
+     - The scan clock multiplexer switched on ``scan_en`` with both clocks
+       running, so pulses could be cut, and capture had no controlled
+       pulses.
+     - medium
+     - A clock controller per domain root: glitch-free switch and two
+       functional pulses per capture.
+     - ``tb/pcs_clock_ctrl_tb.sv``; scan shift simulation
+   * - R9
+     - The core clock budgets were nominal, so with 5% OCV insertion
+       reached about 625 ps and skew about 119 ps.
+     - high
+     - Nominal budgets of 560 and 50 ps (core), 250 and 40 ps (rx). Own
+       scripts report derated figures with common-path credit.
+     - own clock script on the routed design (not yet run)
+   * - R10
+     - PHY data holds 0.20 ns at the pin but the input registers are clocked
+       up to 350 ps later.
+     - high
+     - rx insertion planned at 250 ps and about 80 ps of delay cells on each
+       PHY input, timed at the pin at SS and FF.
+     - signoff timing at both levels; flat timing (not yet run)
+   * - R11
+     - At 100 ppm a lane slips one block in 64 us, so compensation never
+       runs in a short test.
+     - medium
+     - A run with rx clocks at +0.5% and -0.5%. The workload fails itself on
+       a lost packet.
+     - runs ``ppm`` and ``workload``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Fixed 17-word slots: a channel of maximum packets and one of LEN 0
+       packets, switch always ready, run out of slots while most words are
+       unused, so short packets are dropped at line rate.
+     - high
+     - The staging memory is 64 linked chunks of two words. A packet
+       reserves ``ceil(words / 2)`` chunks at its header, so seven maximum
+       packets still fit and a short packet takes one chunk.
+     - run ``short``; run ``drain``
+   * - S2
+     - Bonded: a damaged header makes the lane hunt silently, so packets
+       are lost without a record and the reader reorders. A lost marker is
+       paired with the next one.
+     - high
+     - Every return to Hunt from Sync sends a stream-break word that makes a
+       bonded port resynchronize. Markers carry a sequence number that must
+       match, a marker facing a non-marker is a misalignment, and the marker
+       wait is 256 cycles, far below any marker period.
+     - run ``bonded``; Murphi model (damaged-marker case)
+   * - S3
+     - A reset of one side of an idle lane is missed by the gated other side,
+       so stale blocks are replayed after replug.
+     - high
+     - Each side sees the other side's reset through a synchronizer on its
+       ungated branch and holds its own gate open while that reset is
+       asserted and for 16 cycles after, realigning its pointer.
+     - run ``idle`` (rx reset and core reset while unplugged)
+   * - S4
+     - The all-zero word is a good header with plain CRC-8, so zero payload
+       becomes false packets after a return to Hunt.
+     - high
+     - The HEC is the CRC-8 remainder XORed with 0x55, in the far end, the
+       RTL and the reference model.
+     - run ``errors`` (zero payload); ``model/test_pcs_model.py``
+   * - S5
+     - A port's branch can stop while ``sw<p>_valid`` is high, so the switch
+       takes one word many times.
+     - high
+     - A port is gated only when its write queues, record queues, prefetch,
+       skid and output registers are also empty.
+     - run ``idle`` (unplug both lanes with ready low and a word valid)
+   * - S6
+     - Cascaded clock controllers: the top's controller passes two pulses,
+       which the lane's controller uses up, so lane flops get no launch and
+       capture pair.
+     - high
+     - The lanes' clock pins are fed from the free-running clock ahead of
+       the top's controller, and each lane controller makes its own pulses
+       from the same ``scan_en``.
+     - ``tb/pcs_clock_ctrl_tb.sv`` (one controller); capture through both
+       levels is not simulated yet

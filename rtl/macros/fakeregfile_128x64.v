@@ -1,0 +1,36 @@
+// Behavioural model of the 128-word by 64-bit two-clock register file macro.
+module fakeregfile_128x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  rclk,
+  wclk
+);
+
+  output reg [63:0] rdata_out;
+  input      [6:0]  raddr_in;
+  input             ren_in;
+  input      [63:0] wdata_in;
+  input      [6:0]  waddr_in;
+  input             wen_in;
+  input      [63:0] wmask_in;
+  input             rclk;
+  input             wclk;
+
+  reg [63:0] memory [0:127];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

@@ -120,6 +120,10 @@ The far end sends at least one idle block in every 2,048 blocks of a lane, and
 in bonded mode sends an alignment marker on both channels of a port in the same
 block slot. The marker period is a property of the far end. The sequence
 number of the markers counts by one, modulo 256, from one marker to the next.
+A marker pair is sent only when channel 0 is next, that is after an even
+number of packets since the last pair. Without this duty a marker damaged into
+an other control block could reorder one packet (Murphi variant
+``odd_periods``).
 
 Tunnel packets
 ~~~~~~~~~~~~~~
@@ -337,6 +341,11 @@ Delineation works as HEC cell delineation, on 32-bit words.
 - Sync: each packet is delivered. A bad header at a predicted place returns to
   Hunt and is counted as a HEC error.
 
+Markers are passed only while delineation is in Sync, since packets lost
+silently in Hunt or Presync would otherwise break the alternation after a
+marker pair. A marker that arrives while a packet is open is held and sent
+after that packet's last word, and a stream break drops a held marker.
+
 A header-error or link-down entry returns delineation to Hunt. When a packet is
 open, any return to Hunt aborts it. Every return to Hunt from Sync sends a
 stream-break word to the top (``out_abort`` with ``out_valid``), whether or not
@@ -441,8 +450,17 @@ same block slot. The reader follows the alternation through the records.
 - A marker facing a packet or dropped record, or a pair with different
   sequence numbers, is a misalignment.
 
+Since marker pairs come only when channel 0 is next, a marker at the head of
+either channel while channel 0 is expected must meet a marker at the other
+head, and a marker at the head of channel 1 while channel 1 is expected is a
+misalignment.
+
 A resynchronization discards both channels' records until a marker pair with
-equal sequence numbers is at both heads. It is counted, and is caused by:
+equal sequence numbers is at both heads. Of two unequal markers at the heads,
+the one behind in sequence (modulo 256) is removed. A stream break, an abort
+word or a lost record first empties that channel's record queue, so that a
+marker recorded before the break cannot end the resynchronization. A
+resynchronization is counted, and is caused by:
 
 - a misalignment,
 - a marker wait longer than ``MARKER_TIMEOUT`` cycles (256 at reset, far

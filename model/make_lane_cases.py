@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+"""Writes the lane testbench cases tests/cases/lane_<name>.hex.
+
+File layout, one $readmemh memory of 136-bit words:
+  @0     number of PHY words, number of expected words, number of checks
+  @10    register checks: {trigger word[15:0], mask[31:0], address[15:0], value[31:0]}
+         (trigger 0xFFFF: after the last PHY word)
+  @100   PHY words: {core reset, rx reset, los, data[31:0]}
+  @4000  expected valid lane output words:
+         {marker, abort, dwords[1:0], eop, sop, data[127:0]}
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pcs_model as m  # noqa: E402
+
+COMMAND = "python3 model/make_lane_cases.py"
+PHY_BASE = 0x100
+EXPECTED_BASE = 0x4000
+CHECK_BASE = 0x10
+MAX_PHY = EXPECTED_BASE - PHY_BASE
+MAX_EXPECTED = 0x1000
+MAX_CHECKS = PHY_BASE - CHECK_BASE
+AT_END = 0xFFFF
+
+# Register addresses
+RX_STATUS = 0x000
+LOCK_LOSS_COUNT = 0x008
+HEADER_ERROR_COUNT = 0x00C
+CORE_STATUS = 0x100
+PACKET_COUNT = 0x104
+HEC_ERROR_COUNT = 0x108
+ABORT_COUNT = 0x10C
+MARKER_COUNT = 0x114
+
+# Blocks of idle kept clear around an event whose exact cycle the
+# specification leaves open (buffer contents lost by a reset, relock time).
+MARGIN_BEFORE = {"los": 4, "rx_reset": 32, "core_reset": 32}
+MARGIN_AFTER = {"los": 150, "rx_reset": 150, "core_reset": 40}
+QUIET_BEFORE = 100
+QUIET_AFTER = 150
+PREAMBLE = 140
+
+
+class Case:
+    def __init__(self, name, seed, offset):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.offset = offset
+        self.tx = m.Transmitter()
+        self.events = []
+        self.checks = []
+        self.notes = []
+
+    @property
+    def here(self):
+        self.tx._flush_words(close=False)
+        return len(self.tx.blocks)
+
+    def start(self, fill=True):
+        self.tx.idle(PREAMBLE)
+        if fill:
+            self.tx.fill(2)
+
+    def packets(self, count, gaps=True, **options):
+        for _ in range(count):
+            self.tx.packet(m.random_packet(self.rng, **options))
+            if gaps:
+                self.gap()
+
+    def gap(self):
+        choice = self.rng.random()
+        if choice < 0.15:
+            self.tx.idle(self.rng.randint(1, 3))
+        elif choice < 0.25:
+            self.tx.fill(self.rng.randint(1, 3))
+        elif choice < 0.30:
+            self.tx.control(0x2D | (self.rng.getrandbits(56) << 8))
+
+    def event(self, kind, blocks):
+        """Marks `blocks` idle blocks from here as an event window, with
+        idle margins on both sides."""
+        self.tx.idle_inside(MARGIN_BEFORE[kind])
+        first = self.here
+        self.tx.idle_inside(blocks)
+        self.events.append((kind, first, blocks))
+        self.tx.idle_inside(MARGIN_AFTER[kind])
+
+    def check(self, mask, address, key):
+        self.checks.append((self.here, mask, address, key))
+
+    def pause(self, *checks):
+        """Counter reads in the middle of a run, inside an idle run long
+        enough that the buffer and ring latency cannot move the value."""
+        self.tx.idle(60)
+        for mask, address, key in checks:
+            self.check(mask, address, key)
+        self.tx.idle(80)
+
+    def check_end(self, mask, address, key):
+        self.checks.append((None, mask, address, key))
+
+    def finish(self):
+        self.tx.idle(40)
+        self.events.append(("los_end", self.here, 1))
+        self.tx.idle(4)
+
+
+def word_of_block_end(block, offset):
+    return m.block_end_bit(block, offset) // 32
+
+
+def snapshot(lane):
+    core = lane.core
+    rx = lane.rx
+    status = core.state | (int(rx.locked) << 3)
+    return {
+        "packets": core.packet_count,
+        "hec_errors": core.hec_errors,
+        "aborts": core.abort_count,
+        "markers": core.marker_count,
+        "lock_losses": rx.lock_losses,
+        "header_errors": rx.header_errors,
+        "core_status": status,
+        "rx_status": int(rx.locked),
+    }
+
+
+def render(case):
+    tx = case.tx
+    tx.close()
+    bits = m.serialize(tx.blocks, case.rng.getrandbits(58), case.offset, case.rng)
+    words = [m.PhyWord(word) for word in m.to_phy_words(bits)]
+
+    for kind, first, count in case.events:
+        start = word_of_block_end(first, case.offset)
+        if kind == "los_end":
+            for word in words[start:]:
+                word.los = 1
+            continue
+        end = word_of_block_end(first + count, case.offset)
+        for word in words[start:end]:
+            setattr(word, kind, 1)
+
+    # Event windows must sit inside idle runs, so that the output does not
+    # depend on the exact cycle of the event.
+    for kind, first, count in case.events:
+        if kind == "los_end":
+            continue
+        low = first - MARGIN_BEFORE[kind]
+        high = first + count + MARGIN_AFTER[kind]
+        assert all(block.kind == "idle" for block in tx.blocks[low:high]), (case.name, kind)
+
+    lane = m.LaneModel()
+    snapshots = []
+    for phy in words:
+        lane.run([phy])
+        snapshots.append(snapshot(lane))
+    out = lane.core.out
+
+    checks = []
+    for block, mask, address, key in case.checks:
+        if block is None:
+            trigger = AT_END
+            value = snapshots[-1][key] if isinstance(key, str) else key
+        else:
+            trigger = word_of_block_end(block, case.offset)
+            low = max(0, trigger - QUIET_BEFORE)
+            high = min(len(snapshots) - 1, trigger + QUIET_AFTER)
+            value = snapshots[trigger][key] if isinstance(key, str) else key
+            if isinstance(key, str):
+                assert all(snapshots[i][key] == value for i in range(low, high + 1)), (case.name, key, block)
+        checks.append((trigger, mask, address, value & mask))
+
+    assert len(words) <= MAX_PHY, (case.name, len(words))
+    assert len(out) <= MAX_EXPECTED, (case.name, len(out))
+    assert len(checks) <= MAX_CHECKS
+    return words, out, checks, lane
+
+
+def write(case, directory):
+    words, out, checks, lane = render(case)
+    path = os.path.join(directory, "lane_%s.hex" % case.name)
+    with open(path, "w") as handle:
+        handle.write("// generated by %s, do not edit\n" % COMMAND)
+        for note in case.notes:
+            handle.write("// %s\n" % note)
+        handle.write("@0\n%x\n%x\n%x\n" % (len(words), len(out), len(checks)))
+        handle.write("@%x\n" % CHECK_BASE)
+        for trigger, mask, address, value in checks:
+            handle.write("%04x%08x%04x%08x\n" % (trigger, mask, address, value))
+        handle.write("@%x\n" % PHY_BASE)
+        for word in words:
+            handle.write(word.hex_line() + "\n")
+        handle.write("@%x\n" % EXPECTED_BASE)
+        for word in out:
+            handle.write(word.hex_line() + "\n")
+    kinds = {"packet": sum(w.eop for w in out), "abort": sum(w.abort for w in out),
+             "marker": sum(w.marker for w in out)}
+    print("%-12s %5d PHY words %4d output words %s" % (case.name, len(words), len(out), kinds))
+
+
+def common_end_checks(case):
+    # The final loss of signal drops lock, so delineation ends in Hunt.
+    case.check_end(0xFFFF, PACKET_COUNT, "packets")
+    case.check_end(0xFFFF, ABORT_COUNT, "aborts")
+    case.check_end(0xFFFF, MARKER_COUNT, "markers")
+    case.check_end(0xFFFF, HEC_ERROR_COUNT, "hec_errors")
+    case.check_end(0x0B, CORE_STATUS, 0)
+    case.check_end(0x05, RX_STATUS, 0x4)
+
+
+def running_checks(case, *more):
+    case.pause((0x0B, CORE_STATUS, "core_status"), (0x05, RX_STATUS, "rx_status"), *more)
+
+
+# CASES
+
+def case_clean():
+    case = Case("clean", 11, 23)
+    case.notes.append("clean traffic, LEN 0 to 64, idle, fill and other control blocks between packets")
+    case.start()
+    case.packets(30)
+    running_checks(case, (0xFFFF, PACKET_COUNT, "packets"))
+    case.packets(4, length=0)
+    case.packets(2, length=64, gaps=False)
+    case.packets(30)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_hec():
+    case = Case("hec", 12, 47)
+    case.notes.append("bad HEC in Sync and Presync, LEN above 64, false headers in payload")
+    case.start()
+    case.packets(6)
+    running_checks(case)
+
+    # Bad HEC at a predicted place, then false headers in the hunted payload
+    bad = m.header_word(0x21, 0x05, 12) ^ 0x01000000
+    false_header = m.header_word(0x33, 0x44, 2)
+    case.tx.words([bad, 1, 2, false_header, 5, 6, 7, 8, false_header, 9, 10, 11, 12])
+    case.packets(6)
+
+    # LEN 65 with a matching HEC is not a header
+    case.tx.words([m.header_word(0x21, 0x05, 65)] + [case.rng.getrandbits(32) for _ in range(65)])
+    case.packets(5)
+
+    # Bad header at the Presync check: the first good header is followed by
+    # a damaged one, so delineation hunts again
+    case.tx.words([m.header_word(0x7, 0x7, 0) ^ 0x4, m.header_word(0x8, 0x8, 1), 0x12345678,
+                   m.header_word(0x9, 0x9, 0) ^ 0x80000000])
+    case.packets(6)
+    case.tx.words([m.header_word(0x31, 0x32, 3) ^ 0x00010000, 0, 0, 0])
+    case.packets(6)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_zero():
+    case = Case("zero", 13, 5)
+    case.notes.append("all-zero data blocks in Hunt and zero payload behind a bad HEC never delineate")
+    case.start(fill=False)
+    for _ in range(120):
+        case.tx.raw(m.data_block(0, 0))
+    case.pause((0x0B, CORE_STATUS, "core_status"))
+    for _ in range(20):
+        case.tx.raw(m.data_block(0, 0))
+    case.tx.fill(2)
+    case.packets(4, zero_payload=True)
+    case.tx.words([m.header_word(0x5A, 0x01, 40) ^ 0x00000100] + [0] * 40)
+    case.tx.words([0] * 61)
+    case.packets(6, zero_payload=True)
+    case.packets(6)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_header():
+    case = Case("header", 14, 64)
+    case.notes.append("single invalid sync headers break the stream, a burst of 40 drops lock")
+    case.start()
+    case.packets(5)
+
+    packet = m.random_packet(case.rng, length=30)
+    case.tx.packet(packet)
+    case.tx.blocks[-6].sync = 0b11
+    case.packets(4)
+    case.tx.idle(2)
+    case.tx.blocks[-1].sync = 0b00
+    case.packets(4)
+    case.tx.packet(m.random_packet(case.rng, length=20))
+    case.tx.blocks[-1].sync = 0b00
+    case.packets(5)
+    running_checks(case, (0xFFFF, HEADER_ERROR_COUNT, "header_errors"), (0xFFFF, LOCK_LOSS_COUNT, "lock_losses"))
+
+    # Burst inside an open packet
+    case.tx.words(m.random_packet(case.rng, length=50).words[:20])
+    case.tx._flush_words(close=False)
+    first = case.here
+    case.tx.idle_inside(60)
+    for block in case.tx.blocks[first:first + 40]:
+        block.sync = 0b11
+    case.tx.idle_inside(150)
+    case.tx.close()
+    case.tx.fill(2)
+    case.packets(6)
+    running_checks(case, (0xFFFF, LOCK_LOSS_COUNT, "lock_losses"))
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 2)
+    return case
+
+
+def case_los():
+    case = Case("los", 15, 31)
+    case.notes.append("loss of signal inside an open packet, relock and traffic after it")
+    case.start()
+    case.packets(5)
+    packet = m.random_packet(case.rng, length=48)
+    case.tx.words(packet.words[:15])
+    case.event("los", 60)
+    case.tx.words(packet.words[15:])
+    case.packets(2)
+    running_checks(case, (0xFFFF, LOCK_LOSS_COUNT, "lock_losses"))
+    case.packets(6)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 2)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_marker():
+    case = Case("marker", 16, 60)
+    case.notes.append("markers in Sync between packets and back to back, sequence wrap")
+    case.start()
+    case.packets(3)
+    case.tx.marker(0xFE)
+    case.packets(2, gaps=False)
+    case.tx.marker(0xFF)
+    case.tx.marker(0x00)
+    case.packets(3)
+    case.pause((0xFFFF, MARKER_COUNT, "markers"))
+    case.tx.fill(1)
+    case.tx.marker(0x01)
+    case.packets(4, length=0, gaps=False)
+    case.tx.marker(0x02)
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_marker_open():
+    case = Case("marker_open", 19, 13)
+    case.notes.append("marker rules of the bonded merge: a marker inside a packet follows its last word,")
+    case.notes.append("a stream break drops it, and markers outside Sync are dropped")
+    case.start(fill=False)
+    case.tx.marker(0x40)
+    case.tx.fill(2)
+    case.packets(3)
+    packet = m.random_packet(case.rng, length=20)
+    case.tx.words(packet.words[:3])
+    case.tx.marker(0x41, inside=True)
+    case.tx.words(packet.words[3:])
+    case.packets(2)
+    packet = m.random_packet(case.rng, length=2)
+    case.tx.words(packet.words[:1])
+    case.tx.marker(0x42, inside=True)
+    case.tx.words(packet.words[1:])
+    case.packets(2)
+    case.pause((0xFFFF, MARKER_COUNT, "markers"))
+    packet = m.random_packet(case.rng, length=30)
+    case.tx.words(packet.words[:4])
+    case.tx.marker(0x43, inside=True)
+    case.tx.words([packet.words[4] ^ 0x10])
+    case.tx.blocks.append(m.Block(0b00, 0, "data"))
+    case.tx.words(packet.words[5:])
+    case.tx.marker(0x44)
+    case.packets(4)
+    case.tx.marker(0x45)
+    case.packets(1)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    return case
+
+
+def case_rx_reset():
+    case = Case("rx_reset", 17, 2)
+    case.notes.append("rx reset inside an open packet, relock and traffic after it")
+    case.start()
+    case.packets(5)
+    packet = m.random_packet(case.rng, length=40)
+    case.tx.words(packet.words[:9])
+    case.event("rx_reset", 100)
+    case.tx.words(packet.words[9:])
+    case.packets(8)
+    running_checks(case)
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 18, 41)
+    case.notes.append("core reset inside an open packet, traffic after it")
+    case.start()
+    case.packets(5)
+    packet = m.random_packet(case.rng, length=40)
+    case.tx.words(packet.words[:13])
+    case.event("core_reset", 100)
+    case.tx.words(packet.words[13:])
+    case.packets(8)
+    running_checks(case, (0xFFFF, PACKET_COUNT, "packets"))
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_workload():
+    case = Case("workload", 20, 37)
+    case.notes.append("sustained traffic, packets back to back with random LEN 0 to 64")
+    case.start()
+    case.packets(56, gaps=False)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+CASES = [case_clean, case_hec, case_zero, case_header, case_los, case_marker,
+         case_marker_open, case_rx_reset, case_core_reset, case_workload]
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = os.path.join(root, "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    for build in CASES:
+        write(build(), directory)
+
+
+if __name__ == "__main__":
+    main()

@@ -120,7 +120,9 @@ The far end sends at least one idle block in every 2,048 blocks of a lane, and
 in bonded mode sends an alignment marker on both channels of a port in the same
 block slot. The marker period is a property of the far end. The sequence
 number of the markers counts by one, modulo 256, from one marker to the next.
-A marker pair is sent only when channel 0 is next, that is after an even
+The marker period is at least 64 blocks, so that at most one marker falls
+inside a packet (the lane holds only one, and a second would replace the
+first). A marker pair is sent only when channel 0 is next, that is after an even
 number of packets since the last pair. Without this duty a marker damaged into
 an other control block could reorder one packet (Murphi variant
 ``odd_periods``).

@@ -500,7 +500,13 @@ class LaneCore:
                 self.held_markers.append(sequence)
             else:
                 self._emit_marker(sequence)
-        elif kind in ("header_error", "link_down", "rx_reset"):
+        elif kind in ("header_error", "link_down"):
+            self._to_hunt()
+        elif kind == "rx_reset":
+            # Every rx reset sends exactly one stream break, in any state
+            if self.state != self.SYNC:
+                self.out.append(abort_word())
+                self.abort_count += 1
             self._to_hunt()
 
     def core_reset(self):

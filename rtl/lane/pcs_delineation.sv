@@ -41,6 +41,7 @@ module pcs_delineation (
   logic [6:0] remaining;
   logic [2:0] remaining_is;
   logic       deliver;                    // current packet goes to the top
+  logic       marker_held;                // marker waits for the packet's last word
 
   logic [6:0] remaining_less2;
   logic [2:0] remaining_less2_is;
@@ -135,7 +136,45 @@ module pcs_delineation (
     end
   end
 
+  // HELD MARKER
+  // A marker that meets an open delivered packet waits for the packet's last
+  // word. When that word is in slot 0, the marker leaves with it and slot 1
+  // is sent one cycle later, because the packer takes at most two entries a
+  // cycle. Decode holds slot 1 and its checks until the next entry, at least
+  // six cycles on. When the last word is in slot 1, the marker leaves one
+  // cycle after the block, and an rx reset in that cycle drops it.
+  logic open;
+  logic release_split;
+  logic release_after;
+  logic slot1_late;
+
+  assign open = deliver && !remaining_is[0];
+  assign release_split = marker_held && block_valid && remaining_is[1];
+  assign release_after = marker_held && remaining_is[0];
+
+  // Only the cycle after a split block has a marker beside a packet word.
+  assign slot1_late = marker_out && slot0_valid && !reset_break;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      marker_held <= 1'b0;
+    else if (reset_break || break_valid || release_split || release_after)
+      marker_held <= 1'b0;
+    else if (marker_valid && open)
+      marker_held <= 1'b1;
+  end
+
+  // The output sequence register also holds the waiting marker.
+  always_ff @(posedge clk) begin
+    if (marker_valid)
+      marker_out_sequence <= marker_sequence;
+  end
+
   // DELIVERED WORDS AND EVENTS
+  logic block_now;
+
+  assign block_now = block_valid && !release_split;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot0_valid <= 1'b0;
@@ -145,21 +184,23 @@ module pcs_delineation (
       hec_error <= 1'b0;
     end else begin
       slot0_valid <= block_valid && ((take0 && !hunt && !fill0) || (!at0 && deliver));
-      slot1_valid <= block_valid && ((take1 && !hunt1 && !fill1) || (!at1 && deliver1));
-      marker_out <= marker_valid;
-      stream_break <= reset_break || (break_valid && sync) || (block_valid && ((drop0 && sync) || (drop1 && sync1)));
+      slot1_valid <= (block_now && ((take1 && !hunt1 && !fill1) || (!at1 && deliver1)))
+                  || (slot1_late && good1 && !fill1);
+      marker_out <= (marker_valid && sync && !open) || release_split || (release_after && !reset_break);
+      stream_break <= reset_break || (break_valid && sync) || (block_now && ((drop0 && sync) || (drop1 && sync1)))
+                   || (slot1_late && !good1);
       hec_error <= block_valid && ((drop0 && !hunt) || (drop1 && !hunt1));
     end
   end
 
+  // A late slot 1 always holds a header.
   always_ff @(posedge clk) begin
     slot0_sop <= at0;
     slot0_eop <= at0 ? length0_is[0] : remaining_is[1];
-    slot1_sop <= at1;
-    slot1_eop <= at1 ? length1_is[0] : (take0 ? length0_is[1] : remaining_is[2]);
+    slot1_sop <= at1 || marker_out;
+    slot1_eop <= (at1 || marker_out) ? length1_is[0] : (take0 ? length0_is[1] : remaining_is[2]);
     slot0_word <= word0;
     slot1_word <= word1;
-    marker_out_sequence <= marker_sequence;
   end
 
   assign busy = slot0_valid || slot1_valid || marker_out || stream_break;

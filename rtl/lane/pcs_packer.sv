@@ -125,13 +125,23 @@ module pcs_packer (
       push0 = marker_entry;
   end
 
+  // A marker beside a packet word follows that packet's last word.
+  always_comb begin
+    if (single_valid)
+      push1 = single_entry;
+    else if (stream_break)
+      push1 = break_entry;
+    else
+      push1 = marker_entry;
+  end
+
   assign push0_valid = merged_valid || stream_break || marker;
-  assign push1 = single_valid ? single_entry : break_entry;
-  assign push1_valid = merged_valid && (single_valid || stream_break);
+  assign push1_valid = merged_valid && (single_valid || stream_break || marker);
 
   // TWO-WORD QUEUE
-  // One entry leaves every cycle. At most two arrive per block, and blocks
-  // are at least six cycles apart, so two entries are enough.
+  // One entry leaves every cycle. At most two arrive in the cycle of a block
+  // and one in the cycle after it (a released marker or a late slot 1), and
+  // blocks are at least six cycles apart, so two entries are enough.
   logic [133:0] entry0;
   logic [133:0] entry1;
   logic [1:0]   queue_count;

@@ -1,0 +1,114 @@
+include = "signoff/pcs_top.limits.toml"
+design = "designs/pcs_top.json"
+
+[files]
+synth = "build/pcs_top/1_synth.v"
+odb = "build/pcs_top/6_final.odb"
+gds = "build/pcs_top/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# The lane is hardened once and placed eight times. Its views come from its
+# own build.
+[[macro]]
+name = "pcs_lane"
+lef = "build/pcs_lane/pcs_lane.lef"
+gds = "build/pcs_lane/6_final.gds"
+lib = { slow = "build/pcs_lane/pcs_lane_SS.lib", typical = "build/pcs_lane/pcs_lane_TT.lib", fast = "build/pcs_lane/pcs_lane_FF.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pcs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pcs_top_shift.sdc"]
+
+# SHIFT
+# The functional clocks still run in shift and clock the controllers' own
+# capture flops, so they keep their functional uncertainty there.
+[[timing.clock]]
+name = "core_clk"
+period_ns = 0.9697
+uncertainty_ns = [0.008, 0.0291]
+modes = ["shift"]
+
+[[timing.clock]]
+name = "rx_clk*"
+period_ns = 3.1027
+uncertainty_ns = [0.008, 0.0931]
+modes = ["shift"]
+
+[[timing.clock]]
+name = "ring_clk"
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+modes = ["shift"]
+
+# In shift the tester drives and samples every data port on scan_clk.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+modes = ["shift"]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q*", "u_reg_endpoint.ack_q*", "core_rst_n_sync*"]
+reason = "four-phase register request and acknowledge between the top's ring node and its core registers, and the node's view of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_q*", "u_ring_node.addr_q*", "u_ring_node.data_q*", "u_reg_endpoint.rdata_q*", "u_reg_endpoint.error_q*"]
+reason = "address, write data and response are held while the request or acknowledge is high and are used only after its synchronized edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst*_n", "core_rst_n", "ring_rst_n"]
+to = ["u_lane*.rx_rst_n", "u_lane*.core_rst_n", "u_lane*.ring_rst_n"]
+reason = "each lane releases its resets through its own pcs_reset_sync, which the lane's configuration checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.out_*", "u_lane*.stat_*", "u_lane*.ring_out_*", "u_ring_master.ring_out_*", "phy*_data", "phy*_los"]
+modes = ["shift"]
+reason = "the lanes' timing views are functional, so in shift their pins keep the functional clocks while the top's registers shift on scan_clk; in shift only the chains carry data, and each lane's shift paths are checked at its own level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "domain resets assert asynchronously and are released through pcs_reset_sync, which is not scanned and keeps its structure in shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, held for the whole of each mode; the controllers synchronize the fall of scan_en themselves"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each chain segment ends in a lockup latch, so that the next segment can shift on the same edge"
+
+[power]
+workload = "test=workload"

@@ -140,6 +140,7 @@ Switch port protocol
 - A word moves at a rising edge of ``core_clk`` where ``sw<p>_valid`` and
   ``sw<p>_ready`` are both high.
 - While ``sw<p>_valid`` is high and the word has not moved, data and flags hold.
+  While ``sw<p>_valid`` is low, ``sw<p>_data`` may change, and the flags hold.
 - A packet's words are contiguous on its port, ``sw<p>_sop`` on the first and
   ``sw<p>_eop`` on the last (both on a one-word packet).
 - Only complete packets are sent. No packet is sent twice, and a packet is

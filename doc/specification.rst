@@ -408,7 +408,12 @@ and a table of 64 six-bit links in flops gives the next chunk of each.
 
 The two channels reach the single write port through an arbiter with a
 two-word queue per channel, since both lanes can finish a word in the same
-cycle and neither can be stalled.
+cycle and neither can be stalled. The two words are the input register, which
+takes the lane word in every cycle with no logic in front, and one overflow
+word. A channel that holds two words gets the write port first. Marker and
+stream-break words leave the queue without using the write port. A lane sends
+at most two packet words per block, and a stream-break word from an rx reset
+can follow them in the next cycle, so two words per channel suffice.
 
 Record queues
 ~~~~~~~~~~~~~
@@ -421,7 +426,8 @@ Each channel has an in-order queue of 16 records in flops.
    * - record
      - content
    * - packet
-     - first chunk, length in words
+     - first chunk, output words less one (``sw<p>_dwords`` comes from
+       LEN of the header word)
    * - dropped
      - a packet that found no credit
    * - marker

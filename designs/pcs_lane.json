@@ -6,7 +6,7 @@
     {"port": "core_clk", "period_ns": 0.9697, "target_ns": 0.9697},
     {"port": "rx_clk", "period_ns": 3.1027, "target_ns": 3.1027},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -19,7 +19,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=clean", "+test=errors", "+test=resets", "+test=registers", "+test=workload"]
+    "plusargs": ["+test=clean", "+test=errors", "+test=resets", "+test=registers", "+test=workload",
+                 "+test=lock", "+test=ber", "+test=drift_fast", "+test=drift_slow", "+test=testmode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pcs_model.py",

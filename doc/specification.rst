@@ -290,11 +290,12 @@ states.
 - Run: in each read slot, one entry is read, unless the fill is at or below
   the low watermark, when the slot yields an inserted idle block instead
   (counted).
-- Drain: after a link-down entry is read, or once loss of signal is seen
-  (synchronized) in Wait or Run, every read slot reads one entry until the
-  buffer is empty, then the side returns to Wait. Loss of signal must start
-  Drain by itself, because a side in Wait below the start level, or in Run at
-  the low watermark, would otherwise never reach the link-down entry.
+- Drain: after a link-down entry is read, once loss of signal is seen
+  (synchronized) in Wait or Run, or once lock loss is seen in Run, every read slot reads one entry until the
+  buffer is empty, then the side returns to Wait. Loss of signal and lock loss
+  must start Drain by themselves, because a side in Wait below the start
+  level, or in Run at the low watermark, would otherwise never reach the
+  link-down entry, and the open packet would wait for the next lock.
 
 Watermarks
 ~~~~~~~~~~

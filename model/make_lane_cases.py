@@ -3,10 +3,11 @@
 
 File layout, one $readmemh memory of 136-bit words:
   @0     number of PHY words, number of expected words, number of checks
-  @10    register checks: {trigger word[15:0], mask[31:0], address[15:0], value[31:0]}
-         (trigger 0xFFFF: after the last PHY word)
+  @10    register accesses: {kind[3:0], trigger word[15:0], mask[31:0], address[15:0], value[31:0]}
+         (trigger 0xFFFF: after the last PHY word; kind 0 read and compare
+         under mask, 1 write value, 2 read within value to mask)
   @100   PHY words: {core reset, rx reset, los, data[31:0]}
-  @4000  expected valid lane output words:
+  @10000 expected valid lane output words:
          {marker, abort, dwords[1:0], eop, sop, data[127:0]}
 """
 
@@ -20,22 +21,32 @@ import pcs_model as m  # noqa: E402
 
 COMMAND = "python3 model/make_lane_cases.py"
 PHY_BASE = 0x100
-EXPECTED_BASE = 0x4000
+EXPECTED_BASE = 0x10000
 CHECK_BASE = 0x10
 MAX_PHY = EXPECTED_BASE - PHY_BASE
 MAX_EXPECTED = 0x1000
 MAX_CHECKS = PHY_BASE - CHECK_BASE
 AT_END = 0xFFFF
+READ, WRITE, RANGE = 0, 1, 2
 
 # Register addresses
 RX_STATUS = 0x000
+BER_WINDOW = 0x004
 LOCK_LOSS_COUNT = 0x008
 HEADER_ERROR_COUNT = 0x00C
+IDLE_DROP_COUNT = 0x010
+HI_BER_COUNT = 0x014
 CORE_STATUS = 0x100
 PACKET_COUNT = 0x104
 HEC_ERROR_COUNT = 0x108
 ABORT_COUNT = 0x10C
+IDLE_INSERT_COUNT = 0x110
 MARKER_COUNT = 0x114
+
+# rx_clk of the drift runs against the nominal period; the testbench uses
+# the same factors.
+DRIFT = {"drift_fast": 1 - 0.005, "drift_slow": 1 + 0.005}
+BLOCKS_PER_READ = (32 / 66) / (5 / 33) * 0.9697 / 3.1027
 
 # Blocks of idle kept clear around an event whose exact cycle the
 # specification leaves open (buffer contents lost by a reset, relock time).
@@ -47,14 +58,16 @@ PREAMBLE = 140
 
 
 class Case:
-    def __init__(self, name, seed, offset):
+    def __init__(self, name, seed, offset, ber_window=m.BER_WINDOW):
         self.name = name
         self.rng = random.Random(seed)
         self.offset = offset
+        self.ber_window = ber_window
         self.tx = m.Transmitter()
         self.events = []
         self.checks = []
         self.notes = []
+        self.segments = []
 
     @property
     def here(self):
@@ -91,7 +104,10 @@ class Case:
         self.tx.idle_inside(MARGIN_AFTER[kind])
 
     def check(self, mask, address, key):
-        self.checks.append((self.here, mask, address, key))
+        self.checks.append((self.here, mask, address, key, READ))
+
+    def write_at_start(self, address, value):
+        self.checks.append((0, 0xFFFFFFFF, address, value, WRITE))
 
     def pause(self, *checks):
         """Counter reads in the middle of a run, inside an idle run long
@@ -102,12 +118,28 @@ class Case:
         self.tx.idle(80)
 
     def check_end(self, mask, address, key):
-        self.checks.append((None, mask, address, key))
+        self.checks.append((None, mask, address, key, READ))
+
+    def range_end(self, address, low, high):
+        self.checks.append((None, high, address, low, RANGE))
+
+    def segment(self, offset, los_words):
+        """Ends the block sequence so far at `offset` and follows it with
+        loss of signal, with zero data, for `los_words` PHY words."""
+        self.tx.close()
+        self.segments.append((self.tx, offset, los_words))
+        self.tx = m.Transmitter()
 
     def finish(self):
         self.tx.idle(40)
         self.events.append(("los_end", self.here, 1))
         self.tx.idle(4)
+
+    def to_slot(self, slot):
+        """Pads the stream with fill words so that the next word lands in
+        the given slot of a data block."""
+        if len(self.tx.pending) != slot:
+            self.tx.fill(1)
 
 
 def word_of_block_end(block, offset):
@@ -117,7 +149,7 @@ def word_of_block_end(block, offset):
 def snapshot(lane):
     core = lane.core
     rx = lane.rx
-    status = core.state | (int(rx.locked) << 3)
+    status = core.state | (int(rx.locked) << 3) | (int(rx.hi_ber) << 4)
     return {
         "packets": core.packet_count,
         "hec_errors": core.hec_errors,
@@ -125,16 +157,31 @@ def snapshot(lane):
         "markers": core.marker_count,
         "lock_losses": rx.lock_losses,
         "header_errors": rx.header_errors,
+        "hi_ber_rises": rx.ber.rises,
         "core_status": status,
-        "rx_status": int(rx.locked),
+        "rx_status": int(rx.locked) | (int(rx.hi_ber) << 1),
     }
+
+
+def render_segments(case):
+    words = []
+    for tx, offset, los_words in case.segments:
+        bits = m.serialize(tx.blocks, case.rng.getrandbits(58), offset, case.rng)
+        bits.extend([0] * (-len(bits) % 32))
+        words.extend(m.PhyWord(word) for word in m.to_phy_words(bits))
+        words.extend(m.PhyWord(0, los=1) for _ in range(los_words))
+    return words
 
 
 def render(case):
     tx = case.tx
     tx.close()
-    bits = m.serialize(tx.blocks, case.rng.getrandbits(58), case.offset, case.rng)
-    words = [m.PhyWord(word) for word in m.to_phy_words(bits)]
+    if case.segments:
+        assert not tx.blocks and not case.events
+        words = render_segments(case)
+    else:
+        bits = m.serialize(tx.blocks, case.rng.getrandbits(58), case.offset, case.rng)
+        words = [m.PhyWord(word) for word in m.to_phy_words(bits)]
 
     for kind, first, count in case.events:
         start = word_of_block_end(first, case.offset)
@@ -155,7 +202,7 @@ def render(case):
         high = first + count + MARGIN_AFTER[kind]
         assert all(block.kind == "idle" for block in tx.blocks[low:high]), (case.name, kind)
 
-    lane = m.LaneModel()
+    lane = m.LaneModel(ber_window=case.ber_window)
     snapshots = []
     for phy in words:
         lane.run([phy])
@@ -163,7 +210,11 @@ def render(case):
     out = lane.core.out
 
     checks = []
-    for block, mask, address, key in case.checks:
+    for block, mask, address, key, kind in case.checks:
+        if kind != READ:
+            trigger = AT_END if block is None else block
+            checks.append((kind, trigger, mask, address, key))
+            continue
         if block is None:
             trigger = AT_END
             value = snapshots[-1][key] if isinstance(key, str) else key
@@ -174,7 +225,7 @@ def render(case):
             value = snapshots[trigger][key] if isinstance(key, str) else key
             if isinstance(key, str):
                 assert all(snapshots[i][key] == value for i in range(low, high + 1)), (case.name, key, block)
-        checks.append((trigger, mask, address, value & mask))
+        checks.append((READ, trigger, mask, address, value & mask))
 
     assert len(words) <= MAX_PHY, (case.name, len(words))
     assert len(out) <= MAX_EXPECTED, (case.name, len(out))
@@ -191,8 +242,8 @@ def write(case, directory):
             handle.write("// %s\n" % note)
         handle.write("@0\n%x\n%x\n%x\n" % (len(words), len(out), len(checks)))
         handle.write("@%x\n" % CHECK_BASE)
-        for trigger, mask, address, value in checks:
-            handle.write("%04x%08x%04x%08x\n" % (trigger, mask, address, value))
+        for kind, trigger, mask, address, value in checks:
+            handle.write("%x%04x%08x%04x%08x\n" % (kind, trigger, mask, address, value))
         handle.write("@%x\n" % PHY_BASE)
         for word in words:
             handle.write(word.hex_line() + "\n")
@@ -204,14 +255,21 @@ def write(case, directory):
     print("%-12s %5d PHY words %4d output words %s" % (case.name, len(words), len(out), kinds))
 
 
-def common_end_checks(case):
+def common_end_checks(case, drops=True, inserts=True):
     # The final loss of signal drops lock, so delineation ends in Hunt.
     case.check_end(0xFFFF, PACKET_COUNT, "packets")
     case.check_end(0xFFFF, ABORT_COUNT, "aborts")
     case.check_end(0xFFFF, MARKER_COUNT, "markers")
     case.check_end(0xFFFF, HEC_ERROR_COUNT, "hec_errors")
-    case.check_end(0x0B, CORE_STATUS, 0)
-    case.check_end(0x05, RX_STATUS, 0x4)
+    case.check_end(0xFFFF, HI_BER_COUNT, "hi_ber_rises")
+    case.check_end(0x7B, CORE_STATUS, 0)
+    case.check_end(0x07, RX_STATUS, 0x4)
+    # Both clocks are nominal, so neither watermark is reached in steady
+    # traffic.
+    if drops:
+        case.check_end(0xFFFF, IDLE_DROP_COUNT, 0)
+    if inserts:
+        case.check_end(0xFFFF, IDLE_INSERT_COUNT, 0)
 
 
 def running_checks(case, *more):
@@ -260,6 +318,17 @@ def case_hec():
     case.packets(6)
     case.tx.words([m.header_word(0x31, 0x32, 3) ^ 0x00010000, 0, 0, 0])
     case.packets(6)
+
+    # LEN above 64 with a matching HEC, at a predicted place in each slot,
+    # and in Hunt in each slot ahead of the next true header
+    for slot, length in ((1, 65), (0, 0x80), (1, 0xFF), (0, 66)):
+        case.to_slot(slot)
+        case.tx.words([m.header_word(0x44, slot, length)])
+        case.to_slot(1 - slot)
+        case.tx.words([m.header_word(0x45, slot, length + 1 if length < 0xFF else 0x41)])
+        case.tx.words([case.rng.getrandbits(32) for _ in range(5)])
+        case.packets(4)
+    running_checks(case, (0xFFFF, HEC_ERROR_COUNT, "hec_errors"))
     case.finish()
     common_end_checks(case)
     case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
@@ -321,7 +390,9 @@ def case_header():
     running_checks(case, (0xFFFF, LOCK_LOSS_COUNT, "lock_losses"))
     case.packets(2)
     case.finish()
-    common_end_checks(case)
+    # After a lock loss without loss of signal the read side sits at the low
+    # watermark, inserting idle blocks, until relock refills the buffer.
+    common_end_checks(case, inserts=False)
     case.check_end(0xFFFF, LOCK_LOSS_COUNT, 2)
     return case
 
@@ -433,7 +504,10 @@ def case_core_reset():
     running_checks(case, (0xFFFF, PACKET_COUNT, "packets"))
     case.packets(2)
     case.finish()
-    common_end_checks(case)
+    # The write side may see the reset read pointer a cycle before its flush
+    # begins, and drop an idle block there.
+    common_end_checks(case, drops=False)
+    case.range_end(IDLE_DROP_COUNT, 0, 1)
     case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
     case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
     return case
@@ -451,8 +525,96 @@ def case_workload():
     return case
 
 
+def short_stream(case, words):
+    """Complete packets of LEN 0 to 5 filling exactly `words` stream words,
+    padded with fill headers."""
+    stream = []
+    while len(stream) < words - 6:
+        stream.extend(m.random_packet(case.rng, length=case.rng.randint(0, 5)).words)
+    stream.extend([m.FILL_WORD] * (words - len(stream)))
+    case.tx.words(stream)
+
+
+def case_lock():
+    case = Case("lock", 21, 0)
+    case.notes.append("lock at every header offset, with the 64th valid header at block 63 of each segment:")
+    case.notes.append("a data stream in blocks 40 to 55 and another from block 72 show a lock 8 blocks early or late")
+    for offset in range(66):
+        case.tx.idle(40)
+        short_stream(case, 32)
+        case.tx.idle(16)
+        short_stream(case, 32)
+        case.tx.idle(12)
+        case.segment(offset, 40)
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 66)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_ber():
+    case = Case("ber", 22, 29, ber_window=192)
+    case.notes.append("BER window of 192 cycles: one invalid header in five blocks raises hi_ber, one in eight")
+    case.notes.append("does not, and neither loses lock")
+    case.write_at_start(BER_WINDOW, 192)
+    case.start()
+    case.packets(4)
+    for spacing, blocks in ((5, 500), (8, 500), (5, 400)):
+        case.tx.idle(blocks)
+        first = case.here - blocks
+        for index in range(first + 2, first + blocks, spacing):
+            case.tx.blocks[index].sync = 0b00 if index % 2 else 0b11
+        case.tx.blocks.pop()
+        middle = case.here - blocks // 2
+        case.checks.append((middle, 0x02, RX_STATUS, "rx_status", READ))
+        case.checks.append((middle, 0x10, CORE_STATUS, "core_status", READ))
+        case.tx.idle(200)
+        case.packets(3)
+        running_checks(case, (0xFFFF, HI_BER_COUNT, "hi_ber_rises"),
+                       (0x12, CORE_STATUS, "core_status"), (0x02, RX_STATUS, "rx_status"))
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, "header_errors")
+    return case
+
+
+def drift_case(name, seed, offset):
+    case = Case(name, seed, offset)
+    case.notes.append("rx_clk off by half a percent: traffic with idle blocks between packets, idle drop or insert")
+    case.start()
+    while case.here < 4600:
+        case.tx.packet(m.random_packet(case.rng, length=case.rng.randint(0, 24)))
+        case.tx.idle(1)
+    case.finish()
+    common_end_checks(case, drops=False, inserts=False)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+
+    # From the start of reads at the start level until loss of signal the
+    # fill moves by the clock offset. The watermark 8 entries away takes up
+    # the rest, less up to 3 entries of synchronizer lag at each end.
+    blocks = case.here - m.LOCK_COUNT - m.START_LEVEL
+    rate = BLOCKS_PER_READ / DRIFT[name]
+    excess = round(blocks * abs(1 - 1 / rate)) - 6
+    counted, other = (IDLE_DROP_COUNT, IDLE_INSERT_COUNT) if rate > 1 else (IDLE_INSERT_COUNT, IDLE_DROP_COUNT)
+    case.range_end(counted, max(1, excess - 4), excess + 4)
+    case.check_end(0xFFFF, other, 0)
+    case.notes.append("expected %s count %d, within 4" % ("drop" if rate > 1 else "insert", excess))
+    return case
+
+
+def case_drift_fast():
+    return drift_case("drift_fast", 23, 17)
+
+
+def case_drift_slow():
+    return drift_case("drift_slow", 24, 52)
+
+
 CASES = [case_clean, case_hec, case_zero, case_header, case_los, case_marker,
-         case_marker_open, case_rx_reset, case_core_reset, case_workload]
+         case_marker_open, case_rx_reset, case_core_reset, case_workload,
+         case_lock, case_ber, case_drift_fast, case_drift_slow]
 
 
 def main():

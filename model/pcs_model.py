@@ -286,6 +286,8 @@ LOCK_COUNT = 64
 LOSS_WINDOW = 64
 LOSS_LIMIT = 16
 START_LEVEL = 16
+BER_WINDOW = 40288
+BER_LIMIT = 16
 
 
 class PhyWord:
@@ -302,6 +304,37 @@ class PhyWord:
         return "%x%08x" % (flags, self.data)
 
 
+class BerMonitor:
+    """Invalid headers counted over a window of rx cycles, one PHY word per
+    cycle.  The window starts at lock, so its phase is that of the lane to
+    within the few cycles of the lock pipeline."""
+
+    def __init__(self, window=BER_WINDOW):
+        self.window = max(window, 1)
+        self.timer = 0
+        self.errors = 0
+        self.hi_ber = False
+        self.rises = 0
+
+    def clear(self):
+        self.timer = 0
+        self.errors = 0
+        self.hi_ber = False
+
+    def cycle(self, error):
+        limit = self.errors >= BER_LIMIT or (error and self.errors == BER_LIMIT - 1)
+        if limit and not self.hi_ber:
+            self.rises += 1
+        if self.timer + 1 >= self.window:
+            self.timer = 0
+            self.errors = 0
+            self.hi_ber = limit
+        else:
+            self.timer += 1
+            self.errors = BER_LIMIT if limit else self.errors + int(error)
+            self.hi_ber = self.hi_ber or limit
+
+
 class LaneRx:
     """rx side at bit level: lock search, lock loss, descrambler, classifier.
 
@@ -310,7 +343,7 @@ class LaneRx:
     header_error, link_down.
     """
 
-    def __init__(self):
+    def __init__(self, ber_window=BER_WINDOW):
         self.bits = []
         self.counts = [0] * 66
         self.locked = False
@@ -319,6 +352,11 @@ class LaneRx:
         self.header_errors = 0
         self.lock_losses = 0
         self.entries = []
+        self.ber = BerMonitor(ber_window)
+
+    @property
+    def hi_ber(self):
+        return self.ber.hi_ber
 
     def _descramble(self, start):
         def bit(position):
@@ -337,6 +375,7 @@ class LaneRx:
         if self.locked:
             self.entries.append(("link_down", 0))
             self.lock_losses += 1
+        self.ber.clear()
         self.locked = False
         self.lock_offset = None
         self.counts = [0] * 66
@@ -351,6 +390,15 @@ class LaneRx:
             self._lose_lock()
             self.bits.extend([0] * 32)
             return
+        was_locked = self.locked
+        errors_before = self.header_errors
+        self._headers(phy)
+        if was_locked and self.locked:
+            self.ber.cycle(self.header_errors > errors_before)
+        else:
+            self.ber.clear()
+
+    def _headers(self, phy):
         first = len(self.bits)
         self.bits.extend((phy.data >> i) & 1 for i in range(32))
         for end in range(first, first + 32):
@@ -384,6 +432,7 @@ class LaneRx:
             self.entries.append((classify(sync, payload), payload))
 
     def _lose_lock_silently(self):
+        self.ber.clear()
         self.locked = False
         self.lock_offset = None
         self.counts = [0] * 66
@@ -516,8 +565,8 @@ class LaneCore:
 class LaneModel:
     """Whole lane: PHY words in, valid output words out."""
 
-    def __init__(self, hold_markers=True):
-        self.rx = LaneRx()
+    def __init__(self, hold_markers=True, ber_window=BER_WINDOW):
+        self.rx = LaneRx(ber_window)
         self.core = LaneCore(hold_markers)
         self.in_rx_reset = False
         self.in_core_reset = False

@@ -197,6 +197,38 @@ def test_isolated_header_error_breaks_without_lock_loss():
     assert out[0] == packets[0].output_words()[0]
 
 
+def ber_run(spacing, window=192):
+    transmitter = started()
+    transmitter.idle(400)
+    first = len(transmitter.blocks) - 400
+    for index in range(first, first + 400, spacing):
+        transmitter.blocks[index].sync = 0b00
+    transmitter.idle(400)
+    rng = random.Random(3)
+    bits = m.serialize(transmitter.blocks, rng.getrandbits(58), 5, rng)
+    lane = m.LaneModel(ber_window=window)
+    states = []
+    for word in m.to_phy_words(bits):
+        lane.run([m.PhyWord(word)])
+        states.append(lane.rx.hi_ber)
+    return lane, states
+
+
+def test_hi_ber_rises_once_per_error_episode_and_clears_after_it():
+    lane, states = ber_run(5)
+    assert lane.rx.lock_losses == 0
+    assert lane.rx.header_errors == 80
+    assert lane.rx.ber.rises == 1
+    assert any(states) and not states[-1]
+
+
+def test_hi_ber_needs_sixteen_errors_in_one_window():
+    lane, states = ber_run(8)
+    assert lane.rx.header_errors == 50
+    assert lane.rx.ber.rises == 0
+    assert not any(states)
+
+
 # MERGE
 
 def bonded_events(channels, gap=7, skew=0, drop=(), lose=()):

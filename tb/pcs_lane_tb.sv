@@ -5,9 +5,14 @@ module pcs_lane_tb;
   // CASE FILE LAYOUT
   localparam int CHECK_BASE = 'h10;
   localparam int PHY_BASE = 'h100;
-  localparam int EXPECTED_BASE = 'h4000;
-  localparam int CASE_DEPTH = 'h5000;
+  localparam int EXPECTED_BASE = 'h10000;
+  localparam int CASE_DEPTH = 'h11000;
   localparam int AT_END = 'hFFFF;
+
+  // Register access kinds of the case file
+  localparam logic [3:0] ACCESS_READ = 4'd0;
+  localparam logic [3:0] ACCESS_WRITE = 4'd1;
+  localparam logic [3:0] ACCESS_RANGE = 4'd2;
 
   localparam logic [2:0] LANE_ID = 3'd5;
   localparam logic [31:0] BER_WINDOW_RESET = 32'd40288;
@@ -19,6 +24,10 @@ module pcs_lane_tb;
   localparam logic [11:0] PACKET_COUNT = 12'h104;
   localparam logic [11:0] LANE_ID_REG = 12'h118;
 
+  // Counters: LOCK_LOSS, HEADER_ERROR, IDLE_DROP, HI_BER, then PACKET, HEC_ERROR, ABORT, IDLE_INSERT, MARKER
+  localparam logic [11:0] COUNTERS [9] = '{12'h008, 12'h00C, 12'h010, 12'h014,
+                                          12'h104, 12'h108, 12'h10C, 12'h110, 12'h114};
+
   // Ring message kinds
   localparam logic [1:0] KIND_READ = 2'd1;
   localparam logic [1:0] KIND_WRITE = 2'd2;
@@ -29,14 +38,20 @@ module pcs_lane_tb;
   realtime rx_half = 1.55135ns;
   realtime ring_half = 5.0ns;
 
+  realtime scan_half = 5.0ns;
+
   logic core_clk = 1'b0;
   logic rx_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_clk = 1'b0;
+  bit scan_running = 1'b1;
 
   always #(core_half) core_clk = ~core_clk;
   always #(rx_half) rx_clk = ~rx_clk;
   always #(ring_half) ring_clk = ~ring_clk;
+
+  // scan_clk runs in functional mode too, where no domain may take it
+  always #(scan_half) scan_clk = scan_running ? ~scan_clk : 1'b0;
 
   // DUT
   logic [31:0] phy_data = '0;
@@ -154,6 +169,7 @@ module pcs_lane_tb;
   // OUTPUT CHECKER
   int expected_index = 0;
   int core_reset_cycles = 0;
+  bit checker_on = 1'b1;
 
   always @(negedge core_clk) begin
     if (!core_rst_n)
@@ -168,7 +184,7 @@ module pcs_lane_tb;
     if (core_rst_n && $isunknown(out_valid))
       fail("out_valid unknown");
 
-    if (core_rst_n && out_valid === 1'b1)
+    if (checker_on && core_rst_n && out_valid === 1'b1)
       check_output_word();
   end
 
@@ -196,18 +212,20 @@ module pcs_lane_tb;
     abort = expected[132];
     marker = expected[133];
 
+    // Marker and stream-break words carry no packet data and dwords 0
     if (abort) begin
-      if (out_abort !== 1'b1 || out_marker !== 1'b0 || out_sop !== 1'b0 || out_eop !== 1'b0)
-        fail($sformatf("word %0d: stream break expected, got sop %b eop %b abort %b marker %b",
-                       expected_index, out_sop, out_eop, out_abort, out_marker));
+      if (out_abort !== 1'b1 || out_marker !== 1'b0 || out_sop !== 1'b0 || out_eop !== 1'b0
+          || out_data !== 128'd0 || out_dwords !== 2'd0)
+        fail($sformatf("word %0d: stream break expected, got data %032x sop %b eop %b dwords %0d abort %b marker %b",
+                       expected_index, out_data, out_sop, out_eop, out_dwords, out_abort, out_marker));
     end else if (marker) begin
       if (out_marker !== 1'b1 || out_abort !== 1'b0 || out_sop !== 1'b0 || out_eop !== 1'b0
-          || out_data[7:0] !== data[7:0])
-        fail($sformatf("word %0d: marker %02x expected, got data %02x sop %b eop %b abort %b marker %b",
-                       expected_index, data[7:0], out_data[7:0], out_sop, out_eop, out_abort, out_marker));
+          || out_data !== data || out_dwords !== 2'd0)
+        fail($sformatf("word %0d: marker %02x expected, got data %032x sop %b eop %b dwords %0d abort %b marker %b",
+                       expected_index, data[7:0], out_data, out_sop, out_eop, out_dwords, out_abort, out_marker));
     end else begin
       if (out_abort !== 1'b0 || out_marker !== 1'b0 || out_sop !== sop || out_eop !== eop
-          || out_data !== data || (eop && out_dwords !== dwords))
+          || out_data !== data || out_dwords !== dwords)
         fail($sformatf("word %0d: expected %032x sop %b eop %b dwords %0d, got %032x sop %b eop %b dwords %0d abort %b marker %b",
                        expected_index, data, sop, eop, dwords, out_data, out_sop, out_eop, out_dwords,
                        out_abort, out_marker));
@@ -225,8 +243,10 @@ module pcs_lane_tb;
   always @(negedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  bit ring_monitor_on = 1'b1;
+
   always @(negedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !ring_monitor_on) begin
       message_fill = 0;
     end else if (ring_out_valid === 1'b1) begin
       message_words[message_fill] = ring_out_data;
@@ -363,7 +383,7 @@ module pcs_lane_tb;
     read_expect(LANE_ID_REG, 32'hFFFF_FFFF, {29'h0, LANE_ID});
     write_expect(RX_STATUS, 32'hFFFF_FFFF);
     read_expect(RX_STATUS, 32'hFFFF_FFF8, 32'h0);
-    read_expect(CORE_STATUS, 32'hFFFF_FF80, 32'h0);
+    read_expect(CORE_STATUS, 32'hFFFF_FFFB, 32'h0);
     read_error(12'h0FC);
     read_error(12'h1FC);
     read_error(12'h800);
@@ -374,8 +394,30 @@ module pcs_lane_tb;
 
   task automatic case_check(input int index);
     logic [135:0] entry;
+    logic [31:0] data;
+    bit error;
     entry = case_mem[CHECK_BASE + index];
-    read_expect(entry[43:32], entry[79:48], entry[31:0]);
+    case (entry[99:96])
+      ACCESS_WRITE: write_expect(entry[43:32], entry[31:0]);
+      ACCESS_RANGE: begin
+        register_access(1'b0, entry[43:32], '0, data, error);
+        if (error || data < entry[31:0] || data > entry[79:48])
+          fail($sformatf("read of %03x gave %0d (error %b), expected %0d to %0d",
+                         entry[43:32], data, error, entry[31:0], entry[79:48]));
+        else
+          $display("case %s: register %03x reads %0d, within %0d to %0d",
+                   case_name, entry[43:32], data, entry[31:0], entry[79:48]);
+      end
+      default: read_expect(entry[43:32], entry[79:48], entry[31:0]);
+    endcase
+  endtask
+
+  // Every counter clears on a write of any value
+  task automatic clear_counters();
+    foreach (COUNTERS[i])
+      write_expect(COUNTERS[i], 32'hFFFF_FFFF);
+    foreach (COUNTERS[i])
+      read_expect(COUNTERS[i], 32'hFFFF_FFFF, 32'h0);
   endtask
 
   // An access in the first ring cycle after a domain's reset ends gets a
@@ -400,8 +442,149 @@ module pcs_lane_tb;
       fail($sformatf("read of %03x during its domain's reset answered without an error", address));
   endtask
 
+  // TEST MODE
+  // The ring node forwards words of other targets one ring cycle later, so
+  // ring_out_data shows every edge of the ring domain. Kind 0 words are
+  // never taken as requests. Scan chains exist only in the netlist, so no
+  // scan_clk edge meets scan_en high before the last step, where the check
+  // holds with and without chains.
+  function automatic logic [137:0] core_outputs();
+    return {out_valid, out_data, out_sop, out_eop, out_dwords, out_abort, out_marker,
+            stat_lock, stat_hi_ber, stat_idle};
+  endfunction
+
+  task automatic test_mode_excursion();
+    logic [15:0] value;
+    logic [15:0] sent;
+    logic [15:0] seen;
+    logic [15:0] ring_held;
+    logic [137:0] core_held;
+    int ring_pulses;
+    int first_pulse;
+    int core_changes;
+    int shift_changes;
+    bit capture_done;
+
+    $display("case %s: test mode from PHY word %0d", case_name, phy_index);
+    stream_on = 1'b0;
+    checker_on = 1'b0;
+    ring_monitor_on = 1'b0;
+    ring_in_valid = 1'b1;
+    value = 16'h0100;
+    ring_in_data = value;
+
+    // Functional clocks pass nothing while scan_en is high
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    @(negedge ring_clk);
+    ring_held = ring_out_data;
+    core_held = core_outputs();
+    repeat (10) begin
+      @(negedge ring_clk);
+      if (ring_out_data !== ring_held || core_outputs() !== core_held)
+        fail("a functional clock passed while scan_en was high");
+      value++;
+      ring_in_data = value;
+    end
+
+    // Capture: scan_en falls, then scan_clk runs and must not pass
+    scan_en = 1'b0;
+    scan_running = 1'b1;
+    ring_pulses = 0;
+    first_pulse = -1;
+    core_changes = 0;
+    capture_done = 1'b0;
+    seen = ring_out_data;
+    value++;
+    ring_in_data = value;
+    sent = value;
+    fork
+      begin
+        for (int k = 1; k <= 20; k++) begin
+          @(negedge ring_clk);
+          if (ring_out_data !== seen) begin
+            if (ring_out_data !== sent)
+              fail($sformatf("capture: ring_out %04x, expected %04x", ring_out_data, sent));
+            ring_pulses++;
+            if (first_pulse < 0)
+              first_pulse = k;
+            else if (k != first_pulse + ring_pulses - 1)
+              fail("capture pulses not on consecutive ring_clk edges");
+          end
+          seen = ring_out_data;
+          value++;
+          ring_in_data = value;
+          sent = value;
+        end
+        capture_done = 1'b1;
+      end
+      begin
+        logic [137:0] last;
+        last = core_outputs();
+        while (!capture_done) begin
+          @(negedge core_clk);
+          if (core_outputs() !== last)
+            core_changes++;
+          last = core_outputs();
+        end
+      end
+    join
+    if (ring_pulses != 2)
+      fail($sformatf("%0d ring_clk pulses after scan_en fell, expected 2", ring_pulses));
+    if (core_changes > 2)
+      fail($sformatf("lane outputs changed in %0d core_clk cycles after scan_en fell, at most 2 pulses pass",
+                     core_changes));
+    $display("case %s: capture gave %0d ring pulses, lane outputs changed %0d times",
+             case_name, ring_pulses, core_changes);
+
+    // Hold: every clock stays stopped until scan_en rises
+    ring_held = ring_out_data;
+    core_held = core_outputs();
+    fork
+      begin
+        repeat (30) begin
+          @(negedge ring_clk);
+          value++;
+          ring_in_data = value;
+        end
+        capture_done = 1'b0;
+      end
+      begin
+        while (capture_done) begin
+          @(negedge core_clk);
+          if (core_outputs() !== core_held || ring_out_data !== ring_held) begin
+            fail("lane clocked after the two capture pulses");
+            core_held = core_outputs();
+            ring_held = ring_out_data;
+          end
+        end
+      end
+    join
+
+    // Shift: with scan_en high again the lane follows scan_clk
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    shift_changes = 0;
+    repeat (16) begin
+      @(negedge scan_clk);
+      if (ring_out_data !== ring_held || core_outputs() !== core_held)
+        shift_changes++;
+      ring_held = ring_out_data;
+      core_held = core_outputs();
+      value++;
+      ring_in_data = value;
+    end
+    if (shift_changes == 0)
+      fail("lane outputs held while scan_clk ran with scan_en high");
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    ring_in_valid = 1'b0;
+  endtask
+
   // RUN ONE CASE
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit test_mode_stop = 1'b0);
     int next_check;
     logic [135:0] entry;
     int checks_done;
@@ -460,6 +643,10 @@ module pcs_lane_tb;
     checks_done = 0;
     while (!stream_done) begin
       @(negedge ring_clk);
+      if (test_mode_stop && phy_index >= phy_count / 2) begin
+        test_mode_excursion();
+        return;
+      end
       if (rx_reset_began) begin
         rx_reset_began = 1'b0;
         repeat (10) @(negedge ring_clk);
@@ -507,9 +694,7 @@ module pcs_lane_tb;
     if (stat_idle !== 1'b1)
       fail("stat_idle not high after loss of signal");
 
-    // Counter clear by write
-    write_expect(PACKET_COUNT, 32'h1);
-    read_expect(PACKET_COUNT, 32'hFFFF_FFFF, 32'h0);
+    clear_counters();
     if (core_reset_in_case)
       $display("case %s: core reset inside the run", name);
     $display("case %s: done, %0d errors so far", name, errors);
@@ -526,15 +711,22 @@ module pcs_lane_tb;
     if (!$value$plusargs("test=%s", test))
       test = "clean";
 
+    // The drift runs move rx_clk half a percent off its period
+    if (test == "drift_fast")
+      rx_half = rx_half * 0.995;
+    if (test == "drift_slow")
+      rx_half = rx_half * 1.005;
+
     case (test)
       "errors": cases = '{"hec", "zero", "header", "los"};
       "resets": cases = '{"rx_reset", "core_reset"};
       "markers", "registers": cases = '{"marker", "marker_open"};
+      "testmode": cases = '{"workload"};
       default: cases = '{test};
     endcase
 
     foreach (cases[i])
-      run_case(cases[i]);
+      run_case(cases[i], test == "testmode");
 
     if (errors == 0)
       $display("BENCH PASS");

@@ -5,6 +5,7 @@ module pcs_buffer_read (
   input  logic        rst_n,
   input  logic        rx_reset,           // rx reset as seen in core
   input  logic        los,                // synchronized
+  input  logic        lock,               // synchronized
   output logic        buffer_read,
   output logic [4:0]  buffer_read_address,
   input  logic [91:0] buffer_read_data,
@@ -99,8 +100,9 @@ module pcs_buffer_read (
   assign do_insert = slot && (read_state == RUN) && fill_low;
   assign read_pointer_next = read_pointer + 6'd1;
 
-  // Loss of signal also starts a drain. Without it, a buffer below the start
-  // level or at the low watermark would never reach its link-down entry.
+  // Loss of signal and lock loss also start a drain. Without it, a buffer below
+  // the start level or at the low watermark would never reach its link-down
+  // entry, and the open packet would wait for the next lock to be aborted.
   always_comb begin
     state_next = read_state;
     case (read_state)
@@ -111,7 +113,7 @@ module pcs_buffer_read (
           state_next = RUN;
       end
       RUN: begin
-        if (los || link_down_read)
+        if (los || !lock || link_down_read)
           state_next = DRAIN;
       end
       DRAIN: begin

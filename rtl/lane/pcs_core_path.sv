@@ -63,6 +63,7 @@ module pcs_core_path (
     .rst_n               (rst_n),
     .rx_reset            (rx_reset),
     .los                 (los),
+    .lock                (stat_lock),
     .buffer_read         (buffer_read),
     .buffer_read_address (buffer_read_address),
     .buffer_read_data    (buffer_read_data),

@@ -69,8 +69,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The register files have only a typical view, so they take twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # PORT BUDGETS
 if {$sdc_mode ne "shift"} {
@@ -132,11 +132,14 @@ if {$sdc_mode eq "func" && $stitched} {
 }
 
 if {$sdc_mode eq "flow"} {
-  # scan_en and test_mode are static in both modes; the mode files hold them
-  # by case analysis. Here they reach the controllers' synchronizers and the
-  # scan enables, so they get a bound and no hold check.
-  set_max_delay 970 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  # scan_en and test_mode are static in both modes, where the mode files hold
+  # them by case analysis. In the flow they are timed as scan controls from
+  # the tester on scan_clk, with the other scan ports' budget, so that the
+  # scan enables get buffered and hold-repaired like any shift path.
+  set test_controls [get_ports {scan_en test_mode}]
+  set test_outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$test_outside -max 4000 $test_controls
+  set_input_delay {*}$test_outside -min 0 $test_controls
 }
 
 # REGISTER CROSSINGS

@@ -1,0 +1,85 @@
+LEVEL ?= pcs_lane
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_ROOT ?= build
+SDC_DIR ?= flow/constraints
+
+export LEVEL FLOW_HOME
+export BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
+export NETLIST := $(BUILD_DIR)/1_synth.v
+export SDC := $(SDC_DIR)/$(LEVEL).sdc
+
+OPENROAD := openroad -exit -no_init -threads 8
+SCRIPTS := flow/scripts
+SETTINGS := $(SCRIPTS)/common.tcl flow/$(LEVEL).cfg.tcl
+LANE_DIR := $(BUILD_ROOT)/pcs_lane
+
+.PHONY: all floorplan pdn place abstract check-floorplan ci-flow lane top clean-level
+
+all: top
+
+-include flow/synth.mk
+-include flow/backend.mk
+
+# STAGES
+# A stage runs again only when the hash of its inputs changes. Hashes are of file
+# contents, and a stage's hash covers the one before it, so a fresh checkout with
+# build/ restored reruns nothing.
+define stage
+	@mkdir -p $(BUILD_DIR)
+	@hash=$$( (openroad -version; cat $(2)) | sha256sum | cut -c1-16 ); \
+	if [ -f $(BUILD_DIR)/$(1).hash ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).hash)" ] && [ -f $(3) ]; then \
+	  echo "$(LEVEL) $(1): up to date"; \
+	else \
+	  echo "$(LEVEL) $(1): running, log in $(BUILD_DIR)/$(1).log"; \
+	  rm -f $(BUILD_DIR)/$(1).hash; \
+	  $(4) || { grep -hE '^(ERROR|Error|\[ERROR|SDC:|Warning: There are)' $(BUILD_DIR)/$(1)*.log; exit 1; }; \
+	  echo $$hash > $(BUILD_DIR)/$(1).hash; \
+	fi
+endef
+
+run = $(OPENROAD) $(SCRIPTS)/$(2).tcl > $(BUILD_DIR)/$(1).log 2>&1
+
+# One corner a session, so that each view keeps its own clock-to-output.
+ABSTRACT_RUNS = for corner in SS TT FF; do \
+	  CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(BUILD_DIR)/5_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+ifeq ($(LEVEL),pcs_top)
+FLOORPLAN_DEPENDS := lane-abstract
+LANE_VIEWS := $(LANE_DIR)/5_abstract.hash
+endif
+
+floorplan: $(NETLIST) $(FLOORPLAN_DEPENDS)
+	$(call stage,2_floorplan,$(SETTINGS) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan.tcl $(NETLIST) $(SDC) $(LANE_VIEWS),$(BUILD_DIR)/2_floorplan.odb,$(call run,2_floorplan,floorplan))
+
+pdn: floorplan
+	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.hash $(SETTINGS) $(SCRIPTS)/pdn.tcl,$(BUILD_DIR)/3_pdn.odb,$(call run,3_pdn,pdn))
+
+place: pdn
+	$(call stage,4_place,$(BUILD_DIR)/3_pdn.hash $(SETTINGS) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $(SDC),$(BUILD_DIR)/4_place.odb,$(call run,4_place,place))
+
+# Lane views for the top: abstract LEF and one timing model per corner.
+abstract: place
+	$(call stage,5_abstract,$(BUILD_DIR)/4_place.hash $(SETTINGS) $(SCRIPTS)/abstract.tcl $(SDC),$(BUILD_DIR)/pcs_lane.lef,$(ABSTRACT_RUNS))
+
+lane-abstract:
+	$(MAKE) --no-print-directory abstract LEVEL=pcs_lane
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+lane:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=pcs_lane
+
+top: lane
+	$(MAKE) --no-print-directory check-floorplan LEVEL=pcs_top
+
+# CI
+# The lane through placement, with the stage checks (SDC matches, unconstrained
+# endpoints, macro legality, supply connections) and the floorplan check.
+ci-flow:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=pcs_lane
+
+clean-level:
+	rm -f $(BUILD_DIR)/[2-9]_*.hash

@@ -1,0 +1,43 @@
+# FLOORPLAN
+set macro_masters {fakeregfile_128x64}
+set width_grid 0.432
+set height_grid 2.16
+set core_margin_x 1.296
+set core_margin_y 2.16
+set channel_width 10.8                 ;# between lanes, for the ring, scan and the top's own rows
+set end_width 16.2                     ;# west end holds the host port and the ring master
+set target_utilization 0.50            ;# of the band above the lanes
+set minimum_band 36.72                 ;# input registers, buffers with halos, read logic and output registers
+set buffer_band_offset 12.96           ;# buffer bottom above the lanes, room for the input registers
+
+set macro_halo 1.08
+set hold_band_width 4.32
+set hold_band_density 50
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+
+# POWER
+# M8 and M9 carry power alone; the bumps above feed M9 on a 50 um pitch.
+set rail_pitch 0.54
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+set m8_pitch 25.0
+set m9_pitch 25.0
+
+# PLACEMENT
+set place_density 0.60
+set min_route_layer M2
+set max_route_layer M7
+
+# SCAN
+set chain_count 8
+set chain_limit 1400                 ;# the top's own segment of each chain; the lanes keep 700
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_exclude {*clock_ctrl*}
+set sync_first_stage {*stage1_q*}

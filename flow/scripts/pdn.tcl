@@ -1,0 +1,76 @@
+source [file dirname [info script]]/common.tcl
+
+read_physical
+read_db $build_dir/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level eq "pcs_lane"} {
+  # LANE GRID
+  # M2 rails double the M1 rails so that vias stack from the straps down to the cells.
+  define_pdn_grid -name lane -voltage_domains CORE -pins $power_pin_layer
+  add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
+  add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+  add_pdn_connect -grid lane -layers {M1 M2}
+  add_pdn_connect -grid lane -layers {M2 M5}
+  add_pdn_connect -grid lane -layers {M5 M6}
+
+  # Register file rails run on M4 and are joined by the M5 straps above them.
+  define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid register_files -layers {M4 M5}
+} else {
+  # TOP GRID
+  define_pdn_grid -name top -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 1.0
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch $m8_pitch -offset 2.0
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch $m9_pitch -offset 2.0
+  add_pdn_connect -grid top -layers {M1 M2}
+  add_pdn_connect -grid top -layers {M2 M5}
+  add_pdn_connect -grid top -layers {M5 M6}
+  # Cut pitches keep the V6 and V8 arrays at the deck's spacing.
+  add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid top -layers {M7 M8}
+  add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+  # Lanes bring their grid out on M6; the M7 straps land on it.
+  define_pdn_grid -name lanes -voltage_domains CORE -macro -cells pcs_lane -grid_over_boundary
+  add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # The staging buffers lie on their side, so their M4 rails run north-south and meet the M6 straps.
+  define_pdn_grid -name staging -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid staging -layers {M4 M6}
+}
+
+pdngen
+
+# CHECKS
+set block [ord::get_db_block]
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+stop_on [expr {[llength $loose] > 0}] "[llength $loose] supply pins unconnected, e.g. [lrange $loose 0 4]"
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts $message
+    stop_on 1 "power grid check failed on $net"
+  }
+}
+
+save_stage 3_pdn

@@ -459,11 +459,6 @@ same block slot. The reader follows the alternation through the records.
 - A marker facing a packet or dropped record, or a pair with different
   sequence numbers, is a misalignment.
 
-Since marker pairs come only when channel 0 is next, a marker at the head of
-either channel while channel 0 is expected must meet a marker at the other
-head, and a marker at the head of channel 1 while channel 1 is expected is a
-misalignment.
-
 A resynchronization discards both channels' records until a marker pair with
 equal sequence numbers is at both heads. Of two unequal markers at the heads,
 the one behind in sequence (modulo 256) is removed. A stream break, an abort

@@ -9,6 +9,7 @@ module pcs_merge (
   input  logic [1:0]       head_valid,
   input  logic [1:0][1:0]  head_kind,
   input  logic [1:0]       head_complete,
+  input  logic [1:0]       head_flushed,      // recorded ahead of a break
   input  logic [1:0][10:0] head_payload,
   input  logic [1:0][4:0]  count,
   output logic [1:0]       pop,
@@ -41,12 +42,15 @@ module pcs_merge (
 
   // HEAD DECODE
   // During a BOND change only the records counted at the change are seen.
+  // A flushed packet is still walked to free its chunks, as a discard, and
+  // any other flushed record is removed.
   logic [1:0] visible;
+  logic [1:0] live;
   logic [1:0] is_packet;
   logic [1:0] is_ready;
   logic [1:0] is_dropped;
   logic [1:0] is_marker;
-  logic [1:0] is_void;
+  logic [1:0] is_free;
   logic       same_sequence;
   logic [7:0] sequence_gap;
   logic       channel0_behind;
@@ -54,11 +58,12 @@ module pcs_merge (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       visible[c]    = head_valid[c] & (~flush_q | (old_count_q[c] != 5'd0));
-      is_packet[c]  = visible[c] & (head_kind[c] == KIND_PACKET);
-      is_ready[c]   = is_packet[c] & head_complete[c];
-      is_dropped[c] = visible[c] & (head_kind[c] == KIND_DROPPED);
-      is_marker[c]  = visible[c] & (head_kind[c] == KIND_MARKER);
-      is_void[c]    = visible[c] & (head_kind[c] == KIND_VOID);
+      live[c]       = visible[c] & ~head_flushed[c];
+      is_packet[c]  = live[c] & (head_kind[c] == KIND_PACKET);
+      is_ready[c]   = visible[c] & (head_kind[c] == KIND_PACKET) & head_complete[c];
+      is_dropped[c] = live[c] & (head_kind[c] == KIND_DROPPED);
+      is_marker[c]  = live[c] & (head_kind[c] == KIND_MARKER);
+      is_free[c]    = visible[c] & ((head_kind[c] == KIND_VOID) | (head_flushed[c] & (head_kind[c] != KIND_PACKET)));
     end
   end
 
@@ -106,7 +111,7 @@ module pcs_merge (
 
     if (!bonded_q) begin
       // turn-taking over complete packets, other records removed
-      pop_free = is_dropped | is_marker | is_void;
+      pop_free = is_dropped | is_marker | is_free;
       if (is_ready[turn_q]) begin
         take         = job_ready;
         take_channel = turn_q;
@@ -116,7 +121,7 @@ module pcs_merge (
       end
     end else if (discarding_q) begin
       // discard up to a marker on each channel, then match the pair
-      pop_free = is_dropped | is_void;
+      pop_free = is_dropped | is_free;
       if (is_ready[0]) begin
         take         = job_ready;
         take_channel = 1'b0;
@@ -135,7 +140,7 @@ module pcs_merge (
       end
     end else begin
       // alternation from the expected channel
-      pop_free = is_void;
+      pop_free = is_free;
       if (is_ready[expected]) begin
         take         = job_ready;
         take_channel = expected;
@@ -176,7 +181,7 @@ module pcs_merge (
   assign job_valid   = active & take;
   assign job_chunk   = head_payload[take_channel][10:5];
   assign job_words   = head_payload[take_channel][4:0];
-  assign job_discard = discarding_q;
+  assign job_discard = discarding_q | head_flushed[take_channel];
 
   // STATE
   always_ff @(posedge clk) begin

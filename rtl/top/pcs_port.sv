@@ -101,6 +101,7 @@ module pcs_port (
   logic [1:0][10:0]  record_payload;
   logic [1:0]        complete_open;
   logic [1:0]        void_open;
+  logic [1:0]        record_flush;
   logic              write_enable;
   logic [6:0]        write_address;
   logic [127:0]      write_data;
@@ -136,6 +137,7 @@ module pcs_port (
     .record_payload  (record_payload),
     .complete_open   (complete_open),
     .void_open       (void_open),
+    .record_flush    (record_flush),
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
@@ -173,6 +175,7 @@ module pcs_port (
   logic [1:0]       head_valid;
   logic [1:0][1:0]  head_kind;
   logic [1:0]       head_complete;
+  logic [1:0]       head_flushed;
   logic [1:0][10:0] head_payload;
   logic [1:0][4:0]  record_count;
   logic [1:0]       record_pop;
@@ -186,10 +189,12 @@ module pcs_port (
     .push_payload  (record_payload[0]),
     .complete_open (complete_open[0]),
     .void_open     (void_open[0]),
+    .flush         (record_flush[0] & bonded),
     .pop           (record_pop[0]),
     .head_valid    (head_valid[0]),
     .head_kind     (head_kind[0]),
     .head_complete (head_complete[0]),
+    .head_flushed  (head_flushed[0]),
     .head_payload  (head_payload[0]),
     .count         (record_count[0]),
     .full          (record_full[0]));
@@ -203,10 +208,12 @@ module pcs_port (
     .push_payload  (record_payload[1]),
     .complete_open (complete_open[1]),
     .void_open     (void_open[1]),
+    .flush         (record_flush[1] & bonded),
     .pop           (record_pop[1]),
     .head_valid    (head_valid[1]),
     .head_kind     (head_kind[1]),
     .head_complete (head_complete[1]),
+    .head_flushed  (head_flushed[1]),
     .head_payload  (head_payload[1]),
     .count         (record_count[1]),
     .full          (record_full[1]));
@@ -228,6 +235,7 @@ module pcs_port (
     .head_valid     (head_valid),
     .head_kind      (head_kind),
     .head_complete  (head_complete),
+    .head_flushed   (head_flushed),
     .head_payload   (head_payload),
     .count          (record_count),
     .pop            (record_pop),

@@ -31,6 +31,7 @@ module pcs_port_write (
   output logic [1:0][10:0]  record_payload,
   output logic [1:0]        complete_open,
   output logic [1:0]        void_open,
+  output logic [1:0]        record_flush,
   // staging buffer write port
   output logic              write_enable,
   output logic [6:0]        write_address,
@@ -111,6 +112,8 @@ module pcs_port_write (
   logic [1:0]       write_word;
   logic [1:0]       allocate_channel;
   logic [1:0]       abort;
+  logic [1:0]       lost;
+  logic [1:0]       cut;
   logic [1:0]       trigger;
   logic [1:0][63:0] allocate_bit;
 
@@ -134,8 +137,10 @@ module pcs_port_write (
       // open packet ended by a stream break, a new header or a wrong length
       abort[c] = open_q[c] & (head_abort[c] | (head_data[c] & head_sop[c]) | (grant[c] & mismatch[c]));
 
-      trigger[c] = lock_lost[c] | head_abort[c] | (head_data[c] & head_sop[c] & open_q[c]) | (grant[c] & mismatch[c])
-                 | (refuse[c] & record_full[c]) | (head_marker[c] & record_full[c]);
+      // stream break or lost record, which also empties the record queue
+      lost[c]    = (refuse[c] | head_marker[c]) & record_full[c];
+      cut[c]     = head_abort[c] | (head_data[c] & head_sop[c] & open_q[c]) | (grant[c] & mismatch[c]) | lost[c];
+      trigger[c] = lock_lost[c] | cut[c];
 
       consume[c] = head_marker[c] | head_abort[c] | (head_data[c] & ~needs_port[c]) | grant[c];
     end
@@ -214,21 +219,28 @@ module pcs_port_write (
   assign write_data    = (word_data[0] & {128{grant[0]}}) | (word_data[1] & {128{grant[1]}});
 
   // EVENTS
-  logic drop_q;
-  logic resync_q;
+  // The flush acts one cycle after the break, with the resynchronization
+  // request. The queue has taken no record since the break, so the records
+  // it then holds are exactly those from before it.
+  logic       drop_q;
+  logic       resync_q;
+  logic [1:0] flush_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_q   <= 1'b0;
       resync_q <= 1'b0;
+      flush_q  <= 2'b00;
     end else begin
       drop_q   <= |refuse;
       resync_q <= |trigger;
+      flush_q  <= cut;
     end
   end
 
+  assign record_flush   = flush_q;
   assign drop_event     = drop_q;
   assign resync_request = resync_q;
-  assign empty          = ~|word_valid & ~|open_q & ~drop_q & ~resync_q;
+  assign empty          = ~|word_valid & ~|open_q & ~drop_q & ~resync_q & ~|flush_q;
 
 endmodule

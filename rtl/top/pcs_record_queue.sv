@@ -8,10 +8,12 @@ module pcs_record_queue (
   input  logic [10:0] push_payload,   // {first chunk, words less one} or sequence in [7:0]
   input  logic        complete_open,  // last word of the open packet written
   input  logic        void_open,      // open packet aborted
+  input  logic        flush,          // records queued now are from before a stream break or lost record
   input  logic        pop,
   output logic        head_valid,
   output logic [1:0]  head_kind,
   output logic        head_complete,
+  output logic        head_flushed,   // recorded before the last flush
   output logic [10:0] head_payload,
   output logic [4:0]  count,
   output logic        full);
@@ -27,6 +29,7 @@ module pcs_record_queue (
   logic [3:0]  write_pointer_q;
   logic [3:0]  read_pointer_q;
   logic [4:0]  count_q;
+  logic        stored_q;            // count_q is not zero, in its own flop for the merge
   logic        open_q;              // a packet record is still being written
   logic [3:0]  open_pointer_q;
 
@@ -104,10 +107,12 @@ module pcs_record_queue (
       write_pointer_q <= 4'd0;
       read_pointer_q  <= 4'd0;
       count_q         <= 5'd0;
+      stored_q        <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + 4'(push);
       read_pointer_q  <= read_pointer_q + 4'(pop);
       count_q         <= count_q + 5'(push) - 5'(pop);
+      stored_q        <= push | (pop ? (count_q > 5'd1) : stored_q);
     end
   end
 
@@ -163,7 +168,33 @@ module pcs_record_queue (
     head_payload_q <= payload_next;
   end
 
-  assign head_valid    = count_q != 5'd0;
+  // FLUSH
+  // Records ahead of a break stay in place, so that the reader can still
+  // walk and free their chunks, but they are counted from the head and never
+  // delivered or paired. A later flush covers every record then queued.
+  logic [4:0] flushed_q;
+  logic       head_flushed_q;
+  logic [4:0] flushed_less;
+  logic [4:0] count_less;
+
+  assign flushed_less = flushed_q - 5'd1;
+  assign count_less   = count_q - 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushed_q      <= 5'd0;
+      head_flushed_q <= 1'b0;
+    end else if (flush) begin
+      flushed_q      <= pop ? count_less : count_q;
+      head_flushed_q <= pop ? (count_q > 5'd1) : (count_q != 5'd0);
+    end else begin
+      flushed_q      <= (pop && flushed_q != 5'd0) ? flushed_less : flushed_q;
+      head_flushed_q <= pop ? (flushed_q > 5'd1) : (flushed_q != 5'd0);
+    end
+  end
+
+  assign head_valid    = stored_q;
+  assign head_flushed  = head_flushed_q;
   assign head_kind     = head_kind_q;
   assign head_complete = head_complete_q;
   assign head_payload  = head_payload_q;

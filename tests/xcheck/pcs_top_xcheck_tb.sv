@@ -51,11 +51,11 @@ module pcs_top_xcheck_tb;
 
   // CHECK
   task automatic check_outputs(input string when);
-    if ($isunknown({sw_valid, sw_sop, sw_eop})) begin
+    if ((^{sw_valid, sw_sop, sw_eop}) === 1'bx) begin
       $display("xcheck: switch port control unknown %s: valid %b sop %b eop %b", when, sw_valid, sw_sop, sw_eop);
       failures++;
     end
-    if ($isunknown({reg_req_ready, reg_rsp_valid})) begin
+    if ((^{reg_req_ready, reg_rsp_valid}) === 1'bx) begin
       $display("xcheck: host port control unknown %s: ready %b rsp_valid %b", when, reg_req_ready, reg_rsp_valid);
       failures++;
     end
@@ -64,7 +64,9 @@ module pcs_top_xcheck_tb;
   initial begin
     if (!$value$plusargs("lanes_idle=%h", lanes_idle)) lanes_idle = 8'h0f;
     phy_los = lanes_idle[7:0];
-    #200;
+    #180;
+    check_outputs("with every reset asserted");
+    #20;
     rx_rst_n = '1;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;

@@ -83,3 +83,19 @@ ci-flow:
 
 clean-level:
 	rm -f $(BUILD_DIR)/[2-9]_*.hash
+
+# CHECKS
+# The test command of the README and CI.
+.PHONY: test model scan-shift xcheck
+test:
+	bash scripts/run_tests.sh
+
+# Murphi model of the bonded merge, outside CI (about four minutes).
+model:
+	$(MAKE) -C model model
+
+scan-shift:
+	python3 scripts/scan_shift.py --level $(LEVEL)
+
+xcheck:
+	sh scripts/xcheck.sh

@@ -20,3 +20,40 @@ slack. A dash means the stage does not give the figure.
      - overflow
      - DRC
      - area um2
+   * - 01
+     - acabed2
+     - pcs_top
+     - synthesis
+     - 37,683 (33,665 logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 02
+     - 2c60f27
+     - pcs_lane
+     - placement
+     - 9,432
+     - +120.9
+     - 0.0
+     - -9.4 (scan_clk, before hold repair)
+     - -
+     - -
+     - 2,841 core
+   * - 03
+     - 9f7b550
+     - pcs_top
+     - synthesis
+     - 34,186 logic
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
+(unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
+break).

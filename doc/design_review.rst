@@ -75,7 +75,8 @@ First round
      - medium
      - A clock controller per domain root: glitch-free switch and two
        functional pulses per capture.
-     - ``tb/pcs_clock_ctrl_tb.sv``; scan shift simulation
+     - ``tb/pcs_clock_ctrl_tb.sv``; lane bench run ``testmode``; scan
+       shift simulation (``scripts/scan_shift.py``)
    * - R9
      - The core clock budgets were nominal, so with 5% OCV insertion
        reached about 625 ps and skew about 119 ps.
@@ -137,6 +138,15 @@ Second round
        ungated branch and holds its own gate open while that reset is
        asserted and for 16 cycles after, realigning its pointer.
      - run ``idle`` (rx reset and core reset while unplugged)
+   * - S2b
+     - A stream break or lost record leaves a marker recorded before it in
+       the queue, so the resynchronization ends at once on a stale pair and
+       packets are reordered (found by the Murphi model and by run
+       ``short``).
+     - high
+     - A break, abort word or lost record flushes the records that its
+       channel holds at that moment.
+     - run ``short``; Murphi variant ``no_flush_on_break``
    * - S4
      - The all-zero word is a good header with plain CRC-8, so zero payload
        becomes false packets after a return to Hunt.
@@ -159,5 +169,6 @@ Second round
      - The lanes' clock pins are fed from the free-running clock ahead of
        the top's controller, and each lane controller makes its own pulses
        from the same ``scan_en``.
-     - ``tb/pcs_clock_ctrl_tb.sv`` (one controller); capture through both
-       levels is not simulated yet
+     - ``tb/pcs_clock_ctrl_tb.sv`` (one controller); lane bench run
+       ``testmode`` (two pulses at the lane); capture through both levels
+       together is not simulated yet

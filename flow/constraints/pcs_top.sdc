@@ -118,6 +118,18 @@ set reset_inputs [get_ports {rx_rst*_n core_rst_n ring_rst_n}]
 set_max_delay 970 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The lanes' timing views check their reset pins against their clocks, and a
+# check whose data starts at an unclocked port counts as unconstrained in the
+# flow's check_setup. The flow therefore gives each reset its domain clock as
+# a launching clock. The bound above still decides the path.
+if {$sdc_mode eq "flow"} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set_input_delay 0 -clock rx_clk$lane [get_ports rx_rst${lane}_n]
+  }
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+}
+
 # The scan ports carry nothing in functional mode, so they are bounded like
 # asynchronous ports rather than timed on whichever clock ends a chain.
 # scan_out is driven only once the chains are stitched after synthesis.

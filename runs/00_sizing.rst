@@ -23,9 +23,9 @@ the SS corner.
      - 03f2118
    * - pcs_lane
      - 66
-     - 8,857
-     - 8,211
-     - 1,859
+     - 8,855
+     - 8,204
+     - 1859
      - a11137b
    * - pcs_lane
      - 33
@@ -54,5 +54,5 @@ builds 33 engines, since a 32-bit step splits the offsets into an even and an
 odd set. No logic was added to reach a size.
 
 With eight lanes and the top, the block holds about 105,000 cells at
-synthesis (8 x 8,857 + 34,186 logic cells at commit 9f7b550), against about
+synthesis (8 x 8,855 + 34,186 logic cells at commit 9f7b550), against about
 180,000 in the estimate, before scan, clock trees and hold buffers.

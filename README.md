@@ -35,7 +35,7 @@ Figures are from commit `9f7b550` unless a row names another.
 | lane coverage (lines / branches) | 90% | 99.1% / 98.4% | `signoff --only coverage` |
 | top mutants | 85% / 70% | open | see below |
 | top coverage | 90% | pass | `signoff --only coverage` |
-| lane cells (synthesis) | 63,000 (1.5 x planned) | 8,857 | `build/pcs_lane/1_synth_cells.rpt` |
+| lane cells (synthesis) | 63,000 (1.5 x planned) | 8,855 | `build/pcs_lane/1_synth_cells.rpt` |
 | top logic cells (synthesis) | 36,000 (1.5 x planned) | 34,186 | `build/pcs_top/1_synth_cells.rpt` |
 | lane outline | 2:1 at 54% | 37.6 x 75.6 um, 55.3% placed | `make place LEVEL=pcs_lane` |
 | lane core_clk setup, placed, SS, 5% OCV | >= -48 ps | +120.9 ps | runs/02 |
@@ -43,7 +43,7 @@ Figures are from commit `9f7b550` unless a row names another.
 | insertion, skew, Gray buses, IR drop, idle power | specification | not run | needs the clock tree and routing |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
-21,000 cells of the estimate (8,857 at synthesis, 9,432 placed), because the
+21,000 cells of the estimate (8,855 at synthesis, 9,432 placed), because the
 rotating lock search needs no per-engine offset multiplexer; nothing was
 added to reach a size.
 

@@ -54,6 +54,19 @@ slack. A dash means the stage does not give the figure.
      - -
      - -
 
+   * - 04
+     - this commit
+     - pcs_top
+     - placement
+     - 44,281
+     - +6.3
+     - 0.0
+     - -60.5 (scan_clk, before hold repair)
+     - -
+     - -
+     - 51,628 core
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
-break).
+break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
+``04_top_placement.rst`` (scan hops into the lanes).

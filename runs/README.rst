@@ -53,9 +53,8 @@ slack. A dash means the stage does not give the figure.
      - -
      - -
      - -
-
    * - 04
-     - this commit
+     - 27cf019
      - pcs_top
      - placement
      - 44,281

@@ -39,6 +39,8 @@ Figures are from commit `9f7b550` unless a row names another.
 | top logic cells (synthesis) | 36,000 (1.5 x planned) | 34,186 | `build/pcs_top/1_synth_cells.rpt` |
 | lane outline | 2:1 at 54% | 37.6 x 75.6 um, 55.3% placed | `make place LEVEL=pcs_lane` |
 | lane core_clk setup, placed, SS, 5% OCV | >= -48 ps | +120.9 ps | runs/02 |
+| top core_clk setup, placed, SS, 5% OCV | >= -48 ps | +6.3 ps | runs/04, commit 27cf019 |
+| top rx_clk<k> and ring_clk setup, placed | >= -155 ps, -500 ps | +1538.5 ps, +5458.4 ps | runs/04 |
 | SLVT share, lane synthesis | <= 28% | 7.7% | `1_synth_cells.rpt` (estimate before repair) |
 | insertion, skew, Gray buses, IR drop, idle power | specification | not run | needs the clock tree and routing |
 

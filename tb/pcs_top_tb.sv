@@ -193,6 +193,7 @@ module pcs_top_tb;
   int skip_bits [8];
   bit realign [8];
   bit los_request [8];
+  int los_gap [8];                              // words of signal inside a loss of signal
   longint lane_blocks [8];
   int lane_idle_countdown [8];
   int idle_min;
@@ -221,7 +222,9 @@ module pcs_top_tb;
   int markers_to_drop [8];
   real marker_drop_time [8];
   bit damage_next_segment [8];                  // bad HEC on the first packet after the next marker
+  bit damage_second [8];                        // same on the second, behind a LEN 0 first packet
   int markers_sent [8];
+  int markers_left [8];                         // unbonded marker slots still sent as markers, -1 for all
   real hec_error_time [8];
 
   // bonded far end
@@ -250,6 +253,7 @@ module pcs_top_tb;
   int next_expected [8];
   int lane_delivered [8];
   int port_delivered [4];
+  int delivered_lanes [4][$];                   // lane of each delivered packet, in order
   longint bytes_delivered;
   bit order_check [4];
   int order_from [4];
@@ -400,6 +404,7 @@ module pcs_top_tb;
   function automatic void plan_segment(int port);
     int data_slots;
     int room [2];
+    int made [2];
     int turn;
     int lane;
     int len;
@@ -419,6 +424,8 @@ module pcs_top_tb;
 
     room[0] = 2 * data_slots;
     room[1] = 2 * data_slots;
+    made[0] = 0;
+    made[1] = 0;
     turn = 0;
     if (lose_marker_segment[port]) begin
       markers_to_drop[2 * port + 1] = 1;
@@ -428,13 +435,17 @@ module pcs_top_tb;
     while (turn < 2 && port_traffic[port] && room[turn] > 0 && !store_full) begin
       lane = 2 * port + turn;
       len = random_range(lane, len_min[lane], len_max[lane]);
+      if (damage_second[lane] && made[turn] == 0)
+        len = 0;
       if (len + 1 > room[turn])
         len = room[turn] - 1;
       make_packet(lane, len, port_sequence[port]);
-      if (damage_next_segment[lane] && !store_full) begin
+      if ((damage_next_segment[lane] || (damage_second[lane] && made[turn] == 1)) && !store_full) begin
         sent_damage[lane][sent_count[lane] - 1] = 1'b1;
         damage_next_segment[lane] = 1'b0;
+        damage_second[lane] = 1'b0;
       end
+      made[turn]++;
       port_sequence[port]++;
       room[turn] -= len + 1;
       turn = 1 - turn;
@@ -475,8 +486,13 @@ module pcs_top_tb;
         port_slot_step(lane / 2);
       kind = kind_queue[lane].pop_front();
     end
-    else if (lane_blocks[lane] % MARKER_PERIOD == 0)
+    else if (lane_blocks[lane] % MARKER_PERIOD == 0) begin
       kind = KIND_MARKER + 256 * int'((lane_blocks[lane] / MARKER_PERIOD) % 256);
+      if (markers_left[lane] == 0)
+        kind = KIND_IDLE;
+      else if (markers_left[lane] > 0)
+        markers_left[lane]--;
+    end
     else begin
       lane_idle_countdown[lane]--;
       if (lane_idle_countdown[lane] <= 0) begin
@@ -587,9 +603,15 @@ module pcs_top_tb;
     end
 
     always @(negedge rx_clk[k]) begin
-      if (phy_los[k] && !los_request[k])
+      logic los_next;
+      los_next = los_request[k];
+      if (los_gap[k] > 0) begin
+        los_next = 1'b0;
+        los_gap[k]--;
+      end
+      if (phy_los[k] && !los_next)
         realign[k] = 1'b1;
-      phy_los[k] = los_request[k];
+      phy_los[k] = los_next;
       line_word(k);
     end
   end
@@ -668,6 +690,7 @@ module pcs_top_tb;
       fail($sformatf("port %0d delivered lane %0d packet %0d sent at %0.3f us, which must have been discarded",
                      port, lane, index, sent_start[lane][index] / 1000.0));
     sent_delivered[lane][index] = 1'b1;
+    delivered_lanes[port].push_back(lane);
     lane_delivered[lane]++;
     port_delivered[port]++;
     bytes_delivered += 4 * (len + 1);
@@ -769,6 +792,7 @@ module pcs_top_tb;
   bit host_error;
   bit host_lost;
   real host_taken_time;
+  real host_response_time;
   int ring_reset_cycles;
 
   function automatic void host_finish(bit lost);
@@ -805,6 +829,7 @@ module pcs_top_tb;
         else if (reg_rsp_valid) begin
           host_rdata = reg_rsp_rdata;
           host_error = reg_rsp_error;
+          host_response_time = $realtime;
           if ((reg_req_write || reg_rsp_error) && reg_rsp_rdata != 32'h0)
             fail($sformatf("rdata %08x on a write or error response to %04x", reg_rsp_rdata, reg_req_addr));
           host_finish(1'b0);
@@ -895,6 +920,15 @@ module pcs_top_tb;
     reg_access(1'b0, addr, 32'h0, data, error, lost);
     if (lost || !error)
       fail($sformatf("%s: read of %04x answered %s, expected an error", what, addr, lost ? "nothing" : "without error"));
+  endtask
+
+  // time from the request moving to its response
+  task automatic timed_read(input logic [15:0] addr, output logic [31:0] data, output bit error, output real latency);
+    bit lost;
+    reg_access(1'b0, addr, 32'h0, data, error, lost);
+    latency = host_response_time - host_taken_time;
+    if (lost)
+      fail($sformatf("no response to the read of %04x", addr));
   endtask
 
   task automatic read_count(input logic [15:0] addr, output int count);
@@ -1179,6 +1213,38 @@ module pcs_top_tb;
     for (int p = 0; p < 4; p++)
       if (port_unexplained(p) != 1)
         fail($sformatf("port %0d lost %0d packets, DROP_COUNT said 1", p, port_unexplained(p)));
+
+    // Three maximum packets on each channel of every port wait behind ready low. The reader
+    // can start one of them before ready rises and must then take the channels in turn.
+    for (int p = 0; p < 4; p++) begin
+      ready_mode[p] = READY_LOW;
+      delivered_lanes[p].delete();
+    end
+    for (int k = 0; k < 8; k++) begin
+      len_min[k] = MAX_LEN;
+      len_max[k] = MAX_LEN;
+      lane_quota[k] = 3;
+      lane_traffic[k] = 1'b1;
+    end
+    wait_for_lanes(1'b0);
+    wait_ns(800.0);
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_HIGH;
+    wait_ns(300.0);
+    for (int p = 0; p < 4; p++) begin
+      string lanes;
+      bit turns;
+      lanes = "";
+      turns = delivered_lanes[p].size() == 6;
+      foreach (delivered_lanes[p][i]) begin
+        lanes = {lanes, $sformatf(" %0d", delivered_lanes[p][i])};
+        if (i > 0 && delivered_lanes[p][i] == delivered_lanes[p][i - 1])
+          turns = 1'b0;
+      end
+      note($sformatf("port %0d took packets from lanes%s", p, lanes));
+      if (!turns)
+        fail($sformatf("port %0d did not take three packets from each channel in turn: lanes%s", p, lanes));
+    end
   endtask
 
   // RUN: PPM
@@ -1707,30 +1773,34 @@ module pcs_top_tb;
     check_read(lane_addr(1, CORE_STATUS), 32'h7F, 32'h2A, "lane awake after plug-in");
     check_read(port_addr(2, PORT_STATUS), 32'h4, 32'h0, "port awake after plug-in");
 
-    // idle entry and exit on every lane
-    unplug = $realtime;
-    for (int k = 0; k < 8; k++) begin
-      wait_ns(10.0 + 0.1 * real'(random_range(RNG_SEQUENCE, 0, 400)));
-      set_los(k, 1'b1);
+    // Idle entry and exit on every lane, three times, since a lane can stop at any point of its buffer.
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      unplug = $realtime;
+      for (int k = 0; k < 8; k++) begin
+        wait_ns(10.0 + 0.1 * real'(random_range(RNG_SEQUENCE, 0, 400)));
+        set_los(k, 1'b1);
+      end
+      note("all lanes unplugged");
+      wait_ns(1200.0);
+      if (cycle == 0) begin
+        for (int k = 0; k < 8; k++)
+          check_read(lane_addr(k, CORE_STATUS), 32'h7F, 32'h04, "lane idle after unplug");
+        check_read(lane_addr(5, RX_STATUS), 32'h7, 32'h4, "lane status after unplug");
+      end
+      for (int p = 0; p < 4; p++)
+        check_read(port_addr(p, PORT_STATUS), 32'h4, 32'h4, "port gated with both lanes idle");
+      if (sw_valid != 4'h0)
+        fail("a port holds a word valid while gated");
+      for (int k = 0; k < 8; k++) begin
+        wait_ns(10.0 + 0.1 * real'(random_range(RNG_SEQUENCE, 0, 400)));
+        set_los(k, 1'b0);
+      end
+      replug = $realtime;
+      note("all lanes plugged in");
+      for (int k = 0; k < 8; k++)
+        allow_loss(k, unplug - 100.0, replug + 2000.0);
+      wait_ns(2000.0);
     end
-    note("all lanes unplugged");
-    wait_ns(1500.0);
-    for (int k = 0; k < 8; k += 3)
-      check_read(lane_addr(k, CORE_STATUS), 32'h0F, 32'h04, "lane idle after unplug");
-    check_read(lane_addr(5, RX_STATUS), 32'h7, 32'h4, "lane status after unplug");
-    for (int p = 0; p < 4; p++)
-      check_read(port_addr(p, PORT_STATUS), 32'h4, 32'h4, "port gated with both lanes idle");
-    if (sw_valid != 4'h0)
-      fail("a port holds a word valid while gated");
-    for (int k = 0; k < 8; k++) begin
-      wait_ns(10.0 + 0.1 * real'(random_range(RNG_SEQUENCE, 0, 400)));
-      set_los(k, 1'b0);
-    end
-    replug = $realtime;
-    note("all lanes plugged in");
-    for (int k = 0; k < 8; k++)
-      allow_loss(k, unplug - 100.0, replug + 2000.0);
-    wait_ns(2500.0);
     for (int p = 0; p < 4; p++)
       check_read(port_addr(p, PORT_STATUS), 32'h4, 32'h0, "port awake after replug");
 
@@ -1809,6 +1879,201 @@ module pcs_top_tb;
       expect_delivery_after(k, replug + 2000.0);
   endtask
 
+  // RUN: SKEW
+  // One channel of every bonded port lags the other by eight blocks. On the leading channel a
+  // marker and a LEN 0 packet are recorded, and a bad HEC right behind them breaks the channel
+  // before the marker of the lagging channel arrives.
+  task automatic break_after_marker(int channel);
+    real event_time [4];
+    for (int p = 0; p < 4; p++) begin
+      event_time[p] = hec_error_time[2 * p + channel];
+      damage_second[2 * p + channel] = 1'b1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait (hec_error_time[2 * p + channel] != event_time[p]);
+      allow_port_loss(p, hec_error_time[2 * p + channel] - 500.0, hec_error_time[2 * p + channel] + 2500.0);
+    end
+    note($sformatf("bad HEC after a marker on channel %0d of every port", channel));
+    wait_ns(2500.0);
+  endtask
+
+  task automatic run_skew();
+    real stop_time;
+
+    for (int p = 0; p < 4; p++)
+      port_bonded_far[p] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      len_min[k] = 40;
+      len_max[k] = MAX_LEN;
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        kind_queue[2 * p + 1].push_back(KIND_IDLE);
+    bring_up(8'h00);
+    reg_write(top_addr(BOND), 32'hF);
+    wait_until(GO_NS);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_addr(p, RESYNC_COUNT), 32'h0);
+      order_check[p] = 1'b1;
+    end
+    start_traffic();
+    wait_ns(1000.0);
+
+    // The switch takes a word in two cycles of five, so that breaks meet a packet being read.
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 40;
+      ready_mode[p] = READY_RANDOM;
+    end
+    break_after_marker(0);
+
+    // channel 0 now lags by eight blocks
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        kind_queue[2 * p].push_front(KIND_IDLE);
+    wait_ns(1000.0);
+    break_after_marker(1);
+    stop_time = $realtime;
+    stop_traffic();
+    wait_ns(1500.0);
+    account();
+    for (int p = 0; p < 4; p++) begin
+      expect_no_loss(p);
+      check_count(port_addr(p, RESYNC_COUNT), 2, 4, "one bad HEC after a marker on each channel");
+      check_read(port_addr(p, PORT_STATUS), 32'h3, 32'h1, "port merging again");
+    end
+    for (int k = 0; k < 8; k++)
+      expect_delivery_after(k, stop_time - 1000.0);
+  endtask
+
+  // RUN: LOCK
+  // Lock time, the test-mode clock hold, counter steps and errors from domains in reset.
+  task automatic wait_for_lanes(bit markers);
+    bit busy;
+    do begin
+      wait_ns(100.0);
+      busy = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (lane_quota[k] != 0 || queued_packets[k] != 0 || (markers && markers_left[k] != 0))
+          busy = 1'b1;
+    end while (busy);
+  endtask
+
+  task automatic run_lock();
+    real rx_latency [8];
+    real core_latency [8];
+    real top_latency;
+    real latency;
+    logic [31:0] data;
+    bit error;
+    int count;
+
+    for (int k = 0; k < 8; k++)
+      markers_left[k] = 0;
+    bring_up(8'hFF);
+    wait_ns(300.0);
+
+    // With scan_en low and test_mode high every functional clock is held, so signal seen
+    // on the line meanwhile must leave the lanes untouched.
+    test_mode = 1'b1;
+    note("test_mode raised");
+    wait_ns(50.0);
+    for (int k = 0; k < 8; k++)
+      los_gap[k] = 400;
+    wait_ns(400.0 * RX_PERIOD_NS + 100.0);
+    test_mode = 1'b0;
+    note("test_mode lowered");
+    wait_ns(100.0);
+
+    // Signal for too few words to lock, at random alignments and phases, then for just enough.
+    for (int n = 0; n < 16; n++) begin
+      for (int k = 0; k < 8; k++)
+        los_gap[k] = LOCK_SHORT_WORDS - random_range(k, 0, 3);
+      wait_ns(real'(LOCK_SHORT_WORDS) * RX_PERIOD_NS + 0.1 * real'(random_range(RNG_SEQUENCE, 300, 1500)));
+    end
+    wait_ns(200.0);
+    for (int k = 0; k < 8; k++) begin
+      timed_read(lane_addr(k, LOCK_LOSS_COUNT), data, error, rx_latency[k]);
+      if (error || data != 32'h0)
+        fail($sformatf("lane %0d locked with the rx clock held or within %0d words: LOCK_LOSS_COUNT reads %08x%s",
+                       k, LOCK_SHORT_WORDS, data, error ? " with an error" : ""));
+    end
+    for (int k = 0; k < 8; k++)
+      los_gap[k] = LOCK_LONG_WORDS;
+    wait_ns(real'(LOCK_LONG_WORDS) * RX_PERIOD_NS + 200.0);
+    for (int k = 0; k < 8; k++)
+      check_count(lane_addr(k, LOCK_LOSS_COUNT), 1, 1, $sformatf("lock within %0d words", LOCK_LONG_WORDS));
+
+    // Two rounds of five packets, one bad HEC and one marker per lane step every core
+    // counter by an odd and then an even count.
+    // The short signal that locked can reach Sync and leave a stream break at its lock loss.
+    for (int k = 0; k < 8; k++)
+      set_los(k, 1'b0);
+    wait_ns(1500.0);
+    for (int k = 0; k < 8; k++)
+      reg_write(lane_addr(k, ABORT_COUNT), 32'h0);
+    for (int round = 1; round <= 2; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        lane_quota[k] = 5;
+        hec_errors_left[k] = 1;
+        lane_traffic[k] = 1'b1;
+      end
+      wait_for_lanes(1'b0);
+      wait_ns(700.0);
+      for (int k = 0; k < 8; k++)
+        markers_left[k] = 1;
+      wait_for_lanes(1'b1);
+      wait_ns(400.0);
+      for (int k = 0; k < 8; k++) begin
+        timed_read(lane_addr(k, PACKET_COUNT), data, error, core_latency[k]);
+        if (error || data != 32'(lane_delivered[k]))
+          fail($sformatf("lane %0d PACKET_COUNT reads %08x%s, %0d packets delivered",
+                         k, data, error ? " with an error" : "", lane_delivered[k]));
+        check_count(lane_addr(k, HEC_ERROR_COUNT), round, round, "bad HECs");
+        check_count(lane_addr(k, ABORT_COUNT), round, round, "stream breaks");
+        check_count(lane_addr(k, MARKER_COUNT), round, round, "markers");
+      end
+    end
+    stop_traffic();
+    wait_ns(300.0);
+    account();
+    for (int p = 0; p < 4; p++)
+      expect_no_loss(p);
+    for (int k = 0; k < 8; k++)
+      if (lane_delivered[k] != 6)
+        fail($sformatf("lane %0d delivered %0d packets of 10, two bad HECs lose four", k, lane_delivered[k]));
+
+    // A node answers at once for a domain in reset, far sooner than its 64-cycle time-out.
+    timed_read(top_addr(BOND), data, error, top_latency);
+    note($sformatf("read latency: rx %0.1f ns, core %0.1f ns, top %0.1f ns", rx_latency[0], core_latency[0], top_latency));
+    rx_rst_n = '0;
+    note("every rx reset asserted");
+    wait_ns(100.0);
+    for (int k = 0; k < 8; k++) begin
+      timed_read(lane_addr(k, RX_STATUS), data, error, latency);
+      if (!error || latency > rx_latency[k] + 10.0 * RING_PERIOD_NS)
+        fail($sformatf("lane %0d in rx reset answered %s after %0.1f ns, a read takes %0.1f ns",
+                       k, error ? "an error" : "without error", latency, rx_latency[k]));
+    end
+    before_ring_fall();
+    rx_rst_n = '1;
+    core_rst_n = 1'b0;
+    note("core_rst_n asserted");
+    wait_ns(100.0);
+    for (int k = 0; k < 8; k++) begin
+      timed_read(lane_addr(k, CORE_STATUS), data, error, latency);
+      if (!error || latency > core_latency[k] + 10.0 * RING_PERIOD_NS)
+        fail($sformatf("lane %0d in core reset answered %s after %0.1f ns, a read takes %0.1f ns",
+                       k, error ? "an error" : "without error", latency, core_latency[k]));
+    end
+    timed_read(top_addr(BOND), data, error, latency);
+    if (!error || latency > top_latency + 10.0 * RING_PERIOD_NS)
+      fail($sformatf("top in core reset answered %s after %0.1f ns, a read takes %0.1f ns",
+                     error ? "an error" : "without error", latency, top_latency));
+    before_ring_fall();
+    core_rst_n = 1'b1;
+    wait_ns(100.0);
+  endtask
+
   // MAIN
   initial begin
     real period;
@@ -1834,6 +2099,7 @@ module pcs_top_tb;
     host_error = 1'b0;
     host_lost = 1'b0;
     host_taken_time = 0.0;
+    host_response_time = 0.0;
     ring_reset_cycles = 0;
     for (int k = 0; k < 8; k++) begin
       phy_data[k] = '0;
@@ -1845,6 +2111,8 @@ module pcs_top_tb;
       skip_bits[k] = 0;
       realign[k] = 1'b0;
       los_request[k] = 1'b0;
+      los_gap[k] = 0;
+      markers_left[k] = -1;
       lane_blocks[k] = 0;
       lane_traffic[k] = 1'b0;
       lane_quota[k] = -1;
@@ -1866,6 +2134,7 @@ module pcs_top_tb;
       markers_to_drop[k] = 0;
       marker_drop_time[k] = 0.0;
       damage_next_segment[k] = 1'b0;
+      damage_second[k] = 1'b0;
       markers_sent[k] = 0;
       store_count[k] = 0;
       sent_count[k] = 0;
@@ -1948,6 +2217,8 @@ module pcs_top_tb;
       "bonded": run_bonded();
       "short": run_short();
       "idle": run_idle();
+      "lock": run_lock();
+      "skew": run_skew();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (packets_cut != 0)

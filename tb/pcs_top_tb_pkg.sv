@@ -18,6 +18,11 @@ package pcs_top_tb_pkg;
   localparam int MARKER_PERIOD = 128;           // blocks between markers
   localparam int MAX_LEN = 64;
 
+  // LOCK TIME
+  // Lock needs 64 headers, about 130 words of signal, and comes 133 to 137 words after a clean start.
+  localparam int LOCK_SHORT_WORDS = 128;
+  localparam int LOCK_LONG_WORDS = 145;
+
   // BLOCK KINDS
   localparam int KIND_DATA = 0;
   localparam int KIND_IDLE = 1;

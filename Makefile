@@ -20,6 +20,7 @@ all: top
 
 -include flow/synth.mk
 -include flow/backend.mk
+-include flow/checks.mk
 
 # STAGES
 # A stage runs again only when the hash of its inputs changes. Hashes are of file

@@ -12,37 +12,44 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_lane_placed.png" alt="pcs_lane placed" width="180">
+<img src="runs/pictures/pcs_lane_routed.png" alt="pcs_lane routed" width="180">
 
-The picture is the placed lane (`make place LEVEL=pcs_lane`): rx logic in the
-south half, the two register files in the middle, core logic and output pins
-to the north.
+The picture is the routed lane (37.6 by 75.6 um core): rx logic in the south
+half, the two register files in the middle, core logic and output pins to the
+north, M5 and M6 straps across.
 
 ## Status
 
-**Not signed off.** The design has been taken through placement at both
-levels. Clock tree, routing, GDS and the full `signoff` run are not done
-yet; the table says which figures exist and which run made them.
-Figures are from commit `9f7b550` unless a row names another.
+**Not signed off.** Both levels are placed at full size with setup met on
+every clock. The lane is also routed and streamed to GDS by the flow, with
+timing met at SS, TT and FF in the flow's own report. The top has no clock
+tree or routing yet, and `signoff` has not been run whole at either level.
+Figures are from commit `af227aa` unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lane function, 10 bench runs | pass | pass | `signoff --only design,bench` |
-| top function, 8 bench runs | pass | pass | `signoff --only design,bench` |
+| top function, 10 bench runs | pass | pass | `signoff --only design,bench` |
 | `bench_line_rate_pct` | 100 | 100.0 | top bench, run workload |
 | `bench_drain_words_per_cycle` | 1.0 | 1.0 | top bench, run drain |
 | lane mutants (all / control) | 85% / 70% | 90% / 100% | `signoff --only mutants` |
 | lane coverage (lines / branches) | 90% | 99.1% / 98.4% | `signoff --only coverage` |
-| top mutants | 85% / 70% | open | see below |
+| top mutants (all / control) | 85% / 70% | **83.3%** / 90% (miss) | `signoff --only mutants` |
 | top coverage | 90% | pass | `signoff --only coverage` |
 | lane cells (synthesis) | 63,000 (1.5 x planned) | 8,855 | `build/pcs_lane/1_synth_cells.rpt` |
 | top logic cells (synthesis) | 36,000 (1.5 x planned) | 34,186 | `build/pcs_top/1_synth_cells.rpt` |
 | lane outline | 2:1 at 54% | 37.6 x 75.6 um, 55.3% placed | `make place LEVEL=pcs_lane` |
-| lane core_clk setup, placed, SS, 5% OCV | >= -48 ps | +120.9 ps | runs/02 |
+| lane core_clk setup, placed, SS, 5% OCV | >= -48 ps | +120.9 ps | runs/02, commit 2c60f27 |
 | top core_clk setup, placed, SS, 5% OCV | >= -48 ps | +6.3 ps | runs/04, commit 27cf019 |
 | top rx_clk<k> and ring_clk setup, placed | >= -155 ps, -500 ps | +1538.5 ps, +5458.4 ps | runs/04 |
-| SLVT share, lane synthesis | <= 28% | 7.7% | `1_synth_cells.rpt` (estimate before repair) |
-| insertion, skew, Gray buses, IR drop, idle power | specification | not run | needs the clock tree and routing |
+| lane routed, flow report, SS / TT / FF | setup and hold met | setup +108.8 / +379.2 / +403.0 ps, hold +23.1 / +16.5 / +7.5 ps | `build/pcs_lane/7_finish_corners.rpt` |
+| lane Gray buses (own script) | spread 300 ps, delay < 970 ps | 46.2 / 63.9 ps, 133.9 / 121.4 ps | `scripts/gray_buses.tcl`, routed lane |
+| lane core_clk insertion / skew with OCV | 595 / 100 ps | 245.2 / 53.5 ps | `scripts/clock_tree.tcl`, routed lane |
+| lane rx_clk insertion / skew with OCV | 350 / 80 ps | 240.4 / 65.7 ps | `scripts/clock_tree.tcl`, routed lane |
+| lane SLVT share | <= 28% | 2.8% | `scripts/slvt_share.tcl`, routed lane |
+| lane idle standard-cell power | <= 15% of full load | **20.1%** (miss) | `scripts/idle_power.tcl`, routed lane; register files estimated |
+| lane flat timing, both modes, 3 corners | no negative slack | **-0.2 ps** shift hold at FF (miss) | `scripts/flat_timing.tcl`, routed lane |
+| top clock tree, Gray buses across the hierarchy, IR drop | specification | not run | needs the top's tree and routing |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,855 at synthesis, 9,432 placed), because the
@@ -51,11 +58,17 @@ added to reach a size.
 
 ## Open
 
-- Clock tree, routing, GDS and the full `signoff` run at both levels.
-- Own scripts on routed data: flat timing, clock insertion and skew, Gray
-  bus spread, idle power, IR drop.
-- Top mutants, scored once the top bench passed.
+- The top's clock tree, routing and GDS, and the full `signoff` run at both
+  levels with its views (LEF, Liberty, netlist, SPEF, GDS) for hand-off.
+- Idle power of the lane is 20.1% of full load against 15%. Most of it is the
+  ungated core root branch that holds configuration and counters.
+- Top mutants: 25 of 30 caught against 26; the survivors are listed in
+  `signoff/pending`.
+- Flat timing across the hierarchy, and the capture of both levels' clock
+  controllers together in simulation.
 - RTL freeze and the lane outline as a limit.
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## Using it
 
@@ -88,5 +101,6 @@ only when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `doc/merge_model.rst`: the Murphi model of the bonded merge.
+- `doc/integration.rst`: clocks, resets, budgets and power for chip integration.
 - `runs/`: the table of runs and a record of each run that decided
   something.

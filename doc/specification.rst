@@ -221,10 +221,10 @@ Error-rate monitor
 ~~~~~~~~~~~~~~~~~~
 
 While locked, 16 invalid headers within the BER window raise ``hi_ber``. A
-window with fewer than 16 clears it, and so does lock loss. The window length is the ``BER_WINDOW``
-register in ``rx_clk`` cycles, 40,288 at reset (125 us), so that tests can
-shorten it. ``hi_ber`` is reported in the status and counted. It does not
-change the data path.
+window with fewer than 16 clears it, and so does lock loss. The window length
+is the ``BER_WINDOW`` register in ``rx_clk`` cycles, 40,288 at reset (125 us),
+so that tests can shorten it. ``hi_ber`` is reported in the status and
+counted. It does not change the data path.
 
 Block classifier
 ~~~~~~~~~~~~~~~~
@@ -291,11 +291,12 @@ states.
   the low watermark, when the slot yields an inserted idle block instead
   (counted).
 - Drain: after a link-down entry is read, once loss of signal is seen
-  (synchronized) in Wait or Run, or once lock loss is seen in Run, every read slot reads one entry until the
-  buffer is empty, then the side returns to Wait. Loss of signal and lock loss
-  must start Drain by themselves, because a side in Wait below the start
-  level, or in Run at the low watermark, would otherwise never reach the
-  link-down entry, and the open packet would wait for the next lock.
+  (synchronized) in Wait or Run, or once lock loss is seen in Run, every read
+  slot reads one entry until the buffer is empty, then the side returns to
+  Wait. Loss of signal and lock loss must start Drain by themselves, because a
+  side in Wait below the start level, or in Run at the low watermark, would
+  otherwise never reach the link-down entry, and the open packet would wait
+  for the next lock.
 
 Watermarks
 ~~~~~~~~~~
@@ -618,11 +619,11 @@ Wait, the core pipeline and output queue are empty, delineation is in Hunt
 (the packet is aborted) and no reset hold is running. ``stat_idle`` is then
 high. A link-down entry that arrives after the core tree stops wakes the core
 side, which drains it. A lane that starts with loss of signal writes no
-link-down entry, so idle does not wait for one. The top gates a port's branch when both its lanes
-are idle, every chunk is free, and the write queues, record queues, prefetch,
-skid and output registers are empty, so that no word is left valid behind a
-stopped clock. A lane and a port wake up when the signal returns. The ring
-keeps running.
+link-down entry, so idle does not wait for one. The top gates a port's branch when
+both its lanes are idle, every chunk is free, and the write queues, record
+queues, prefetch, skid and output registers are empty, so that no word is left
+valid behind a stopped clock. A lane and a port wake up when the signal
+returns. The ring keeps running.
 
 Floorplan
 ---------

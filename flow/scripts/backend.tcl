@@ -1,5 +1,3 @@
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
-
 # CORNERS
 # The stages after placement time every corner they repair in one session.
 proc load_corners {stage corners} {
@@ -22,6 +20,7 @@ proc load_corners {stage corners} {
     }
   }
   read_db $build_dir/$stage.odb
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 }
 
 # REPORTS
@@ -30,10 +29,7 @@ proc report_corners {prefix corners} {
   set lines [list [format "%-6s %-6s %10s %12s %8s" corner check wns_ps tns_ps failing]]
   foreach corner $corners {
     foreach check {max min} {
-      set worst NaN
-      foreach end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack] {
-        set worst [get_property $end slack]
-      }
+      set worst [worst_slack $corner $check]
       set total 0.0
       set failing 0
       foreach end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 100000 \
@@ -101,10 +97,14 @@ proc report_clock_tree {prefix corners} {
   }
 }
 
+# The worst path of every group, so the least of them.
 proc worst_slack {corner check} {
-  set worst 1e9
-  foreach end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack] {
-    set worst [get_property $end slack]
+  set worst NaN
+  foreach end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "NaN" || $slack < $worst} {
+      set worst $slack
+    }
   }
   return $worst
 }

@@ -64,8 +64,20 @@ slack. A dash means the stage does not give the figure.
      - -
      - -
      - 51,628 core
+   * - 05
+     - 5c4f1ae
+     - pcs_lane
+     - final, extracted
+     - 10,725
+     - +109.7
+     - 0.0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 2,841 core, 60.3%
 
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
-``04_top_placement.rst`` (scan hops into the lanes).
+``04_top_placement.rst`` (scan hops into the lanes), ``05_lane_backend.rst``
+(lane clock tree, routing and sign-off).

@@ -21,10 +21,10 @@ north, M5 and M6 straps across.
 ## Status
 
 **Not signed off.** Both levels are placed at full size with setup met on
-every clock. The lane is also routed and streamed to GDS by the flow, with
-timing met at SS, TT and FF in the flow's own report. The top has no clock
-tree or routing yet, and `signoff` has not been run whole at either level.
-Figures are from commit `af227aa` unless a row names another run.
+every clock. The lane is routed and streamed to GDS, and a whole `signoff`
+run on it passes 26 of 28 checks: static IR drop (1.34% against the lane's
+0.8%) and the figure record fail. The top has no clock tree or routing yet.
+Figures are from commit `5c4f1ae` unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,8 +42,11 @@ Figures are from commit `af227aa` unless a row names another run.
 | lane core_clk setup, placed, SS, 5% OCV | >= -48 ps | +120.9 ps | runs/02, commit 2c60f27 |
 | top core_clk setup, placed, SS, 5% OCV | >= -48 ps | +6.3 ps | runs/04, commit 27cf019 |
 | top rx_clk<k> and ring_clk setup, placed | >= -155 ps, -500 ps | +1538.5 ps, +5458.4 ps | runs/04 |
-| lane routed, flow report, SS / TT / FF | setup and hold met | setup +108.8 / +379.2 / +403.0 ps, hold +23.1 / +16.5 / +7.5 ps | `build/pcs_lane/7_finish_corners.rpt` |
-| lane Gray buses (own script) | spread 300 ps, delay < 970 ps | 46.2 / 63.9 ps, 133.9 / 121.4 ps | `scripts/gray_buses.tcl`, routed lane |
+| lane final, extracted, SS / TT / FF | setup and hold met | setup +109.7 / +379.7 / +402.7 ps, hold +23.4 / +14.0 / +6.3 ps | runs/05, `signoff run` whole |
+| lane whole `signoff` run | SIGNOFF PASS | 26 of 28 checks pass; **ir** and record fail | runs/05 |
+| lane static IR drop | <= 0.8% | **1.34%** VDD, 1.23% VSS (miss) | `signoff` ir, register files at 1 mW (estimate) |
+| lane clock budget, nominal | rx 250 ps, core 270 ps, core skew 20 ps | 202.7 ps, 195.4 ps, 19.0 ps | runs/05 |
+| lane Gray buses (own script, routed lane of run 05's sixth pass) | spread 300 ps, delay < 970 ps | 46.2 / 63.9 ps, 133.9 / 121.4 ps | `scripts/gray_buses.tcl`, routed lane |
 | lane core_clk insertion / skew with OCV | 595 / 100 ps | 245.2 / 53.5 ps | `scripts/clock_tree.tcl`, routed lane |
 | lane rx_clk insertion / skew with OCV | 350 / 80 ps | 240.4 / 65.7 ps | `scripts/clock_tree.tcl`, routed lane |
 | lane SLVT share | <= 28% | 2.8% | `scripts/slvt_share.tcl`, routed lane |
@@ -62,6 +65,8 @@ added to reach a size.
   levels with its views (LEF, Liberty, netlist, SPEF, GDS) for hand-off.
 - Idle power of the lane is 20.1% of full load against 15%. Most of it is the
   ungated core root branch that holds configuration and counters.
+- Static IR drop of the lane is 1.34% against 0.8%, at a register file whose
+  rails reach the grid only through the M5 straps.
 - Top mutants: 25 of 30 caught against 26; the survivors are listed in
   `signoff/pending`.
 - Flat timing across the hierarchy, and the capture of both levels' clock

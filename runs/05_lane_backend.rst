@@ -73,3 +73,7 @@ Open
 - Hold at FF keeps only 6.3 ps in functional mode and 1.2 ps in shift, on the
   core clock controller's ``scan_en`` synchronizer, while flat timing across
   the hierarchy was 4 to 6 ps worse inside a block in earlier designs.
+
+A second whole run with ``--record`` wrote the lane's figures to
+``runs/signoff.csv`` (setup slack 109.7 ps, hold slack 1.2 ps in shift at FF,
+power 8.46 mW), and then failed only ``ir``.

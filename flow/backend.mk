@@ -4,13 +4,21 @@ KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BACKEND_SETTINGS := $(SETTINGS) $(SCRIPTS)/backend.tcl
 
-.PHONY: cts route finish
+.PHONY: cts grt route eco finish
 
 cts: place
 	$(call stage,5_cts,$(BUILD_DIR)/4_place.hash $(BACKEND_SETTINGS) $(SCRIPTS)/cts.tcl $(SDC),$(BUILD_DIR)/5_cts.odb,$(call run,5_cts,cts))
 
-route: cts
-	$(call stage,6_route,$(BUILD_DIR)/5_cts.hash $(BACKEND_SETTINGS) $(SCRIPTS)/route.tcl $(SDC),$(BUILD_DIR)/6_route.odb,$(call run,6_route,route))
+# Global route and repair, detailed route and fill, then the hold ECO on the
+# routed database, each saved as a stage of its own.
+grt: cts
+	$(call stage,6_1_grt,$(BUILD_DIR)/5_cts.hash $(BACKEND_SETTINGS) $(SCRIPTS)/grt.tcl $(SDC),$(BUILD_DIR)/6_1_grt.odb,$(call run,6_1_grt,grt))
+
+route: grt
+	$(call stage,6_2_route,$(BUILD_DIR)/6_1_grt.hash $(BACKEND_SETTINGS) $(SCRIPTS)/route.tcl $(SDC),$(BUILD_DIR)/6_2_route.odb,$(call run,6_2_route,route))
+
+eco: route
+	$(call stage,6_route,$(BUILD_DIR)/6_2_route.hash $(BACKEND_SETTINGS) $(SCRIPTS)/eco.tcl $(SDC),$(BUILD_DIR)/6_route.odb,$(call run,6_route,eco))
 
 # GDS
 # KLayout reads the DEF with LEF paths relative to the DEF's folder, so the
@@ -33,5 +41,5 @@ STREAM = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  -rd out_file=$(BUILD_DIR)/6_final.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_finish_gds.log 2>&1
 
-finish: route
+finish: eco
 	$(call stage,7_finish,$(BUILD_DIR)/6_route.hash $(BACKEND_SETTINGS) $(SCRIPTS)/finish.tcl $(SDC),$(BUILD_DIR)/6_final.gds,$(call run,7_finish,finish) && $(STREAM))

@@ -34,6 +34,7 @@ set place_density 0.65
 set min_route_layer M2
 set max_route_layer M6
 set route_hold_repair 1
+set eco_hold_margin 5                 ;# hold ECO on the routed database, in ps
 set route_hold_limit -2
 
 # SCAN

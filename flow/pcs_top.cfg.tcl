@@ -39,6 +39,7 @@ set max_route_layer M7
 # 1,107 endpoints had not been repaired after 35 minutes. Hold is left to the
 # routed database, so routing starts with hold misses up to the limit.
 set route_hold_repair 0
+set eco_hold_margin 5                 ;# hold ECO on the routed database, in ps
 set route_hold_limit -60
 
 # SCAN

@@ -121,11 +121,13 @@ foreach inst $macros {
     verdict "macro orientation" [expr {$edge eq $facing && [read_data_end $inst] eq "north"}] \
       "[$inst getName] [$inst getOrient]: pins face $edge (logic to the $facing), read data at the [read_data_end $inst] end"
   } else {
-    verdict "macro orientation" [expr {[$box getDX] > [$box getDY] && $edge eq "south"}] \
-      "[$inst getName] [$inst getOrient]: [format %.2f [microns [$box getDX]]] um wide, pins face $edge"
+    # Upright and back to back over their two lanes, pins facing outward.
     regexp {u_port(\d+)} [$inst getName] -> p
     set left [[[lindex $lanes [expr {2 * $p}]] getBBox] xMin]
     set right [[[lindex $lanes [expr {2 * $p + 1}]] getBBox] xMax]
+    set outward [expr {$centre < ($left + $right) / 2 ? "west" : "east"}]
+    verdict "macro orientation" [expr {[$box getDY] > [$box getDX] && $edge eq $outward}] \
+      "[$inst getName] [$inst getOrient]: [format %.2f [microns [$box getDY]]] um tall, pins face $edge"
     set lane_top [[[lindex $lanes 0] getBBox] yMax]
     verdict "macro band" [expr {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] > $lane_top}] \
       "[$inst getName] above u_lane[expr {2 * $p}] and u_lane[expr {2 * $p + 1}]"
@@ -168,6 +170,35 @@ foreach inst $macros {
     "[$inst getName] $edge band [format %.1f $density] % full (limit $hold_band_density % + 10)"
 }
 verdict "macro halo" $halo_ok [expr {$halo_ok ? "no row within $macro_halo um of a macro" : [lrange $halo_detail 0 3]}]
+
+# Each signal pin of a macro must sit on a routing track of its layer, in the
+# direction across the layer, or the router reaches it with a jog.
+set off_track {}
+set pin_count 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$grid getGridPatternY 0] origin count step
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lassign [$grid getGridPatternX 0] origin count step
+    }
+    incr pin_count
+    if {($centre - $origin) % $step != 0} {
+      lappend off_track "[$inst getName]/[$mterm getName] ([$layer getName], [format %.3f [microns $centre]])"
+    }
+  }
+}
+verdict "macro pins on tracks" [expr {[llength $off_track] == 0}] \
+  "[llength $off_track] of $pin_count signal pins off their layer's tracks [lrange $off_track 0 3]"
 
 # PINS
 proc pin_side {bterm} {
@@ -330,9 +361,10 @@ verdict "supply layers" [expr {$supply_top == $planned_supply}] "grid reaches M$
 proc next_on_chain {net} {
   set hops 0
   while {$net ne "NULL" && $hops < 50} {
+    set port ""
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [bare [$bterm getName]]]
+        set port [bare [$bterm getName]]
       }
     }
     set next NULL
@@ -355,6 +387,11 @@ proc next_on_chain {net} {
       if {[string match BUF* $master] || [string match INV* $master]} {
         set next [[$inst findITerm Y] getNet]
       }
+    }
+    # A functional output may share the net with the next scan input, so a
+    # port ends the chain only where nothing else continues it.
+    if {$next eq "NULL" && $port ne ""} {
+      return [list port $port]
     }
     set net $next
     incr hops

@@ -209,18 +209,24 @@ if {$level eq "pcs_lane"} {
   # LANES
   set lanes [instances_of pcs_lane]
   stop_on [expr {[llength $lanes] != 8}] "expected eight pcs_lane, found [llength $lanes]"
+  # The lanes' M5 and M6 pins lie on the lane's own tracks, so each lane's
+  # origin must sit on whole M5 and M6 pitches of the top (0.048 um in x,
+  # 0.064 um in y). Off the M6 pitch, the router met every west-edge pin
+  # with a jog and shorted it to the lane.
   set lane_x {}
+  set lane_y [snap_up $core_margin_y 0.064]
   set row_start [snap [expr {($die_width - $row_width) / 2}] $width_grid]
   foreach inst $lanes {
     regexp {u_lane(\d+)} [$inst getName] -> k
     set x [expr {$row_start + $k * ($lane_width + $channel_width)}]
+    stop_on [expr {[dbu $x] % [dbu 0.048] != 0}] "[$inst getName] at x $x is off the M5 pitch"
     $inst setOrient R0
-    $inst setLocation [dbu $x] [dbu $core_margin_y]
+    $inst setLocation [dbu $x] [dbu $lane_y]
     $inst setPlacementStatus FIRM
     dict set lane_x $k $x
-    puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $core_margin_y]"
+    puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $lane_y]"
   }
-  set lane_top [expr {$core_margin_y + $lane_height}]
+  set lane_top [expr {$lane_y + $lane_height}]
 
   # STAGING BUFFERS
   # Upright and back to back over the middle of their port's two lanes: the
@@ -326,7 +332,7 @@ if {$level eq "pcs_lane"} {
   foreach {port lane_pin side} {scan_in scan_in west scan_out scan_out east} {
     for {set k 0} {$k < 8} {incr k} {
       set mterm [$lane_master findMTerm $lane_pin\[$k\]]
-      set y [expr {$core_margin_y + [microns [expr {([[$mterm getBBox] yMin] + [[$mterm getBBox] yMax]) / 2}]]}]
+      set y [expr {$lane_y + [microns [expr {([[$mterm getBBox] yMin] + [[$mterm getBBox] yMax]) / 2}]]}]
       place_row [list $port\[$k\]] $side $y 0
     }
   }

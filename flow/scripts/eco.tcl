@@ -1,0 +1,138 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+
+# HOLD ECO ON THE ROUTED DATABASE
+# The routed database is extracted and timed at each corner; where hold is
+# missed, hold buffers go in, only the new and resized cells move, and only
+# the nets whose pins changed or moved are routed again. A level without
+# misses keeps its routing as it is.
+set corners {SS TT FF}
+load_corners 6_2_route $corners
+set ::clock_tree_built 1
+read_constraints
+stop_on [expr {[llength $::sdc_misses] > 0}] "[llength $::sdc_misses] SDC queries match nothing"
+set block [ord::get_db_block]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Parasitics of the routed database, from a session of its own.
+set ::env(EXTRACT_STAGE) 6_2_route
+exec openroad -exit -no_init -threads 8 [file dirname [info script]]/extract.tcl > $build_dir/6_3_eco_extract.log 2>@1
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_2_route.spef
+}
+report_corners $build_dir/6_3_eco_before $corners
+
+# The level's margin; ECO_HOLD_MARGIN overrides it for a trial.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
+set misses 0
+foreach corner $corners {
+  if {[worst_slack $corner min] < $hold_margin} {
+    incr misses
+  }
+}
+
+# Pins of each net and place of each instance, before the edit.
+proc snapshot {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [list $nets $insts]
+}
+
+if {$misses == 0} {
+  puts "eco: no hold miss below $hold_margin ps at any corner, routing kept"
+  save_stage 6_route
+  write_def $build_dir/6_route.def
+} else {
+  remove_fillers
+  # Unchanged cells stay where they are; only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  lassign [snapshot $block] nets_before insts_before
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [lindex [dict get $insts_before $name] 3] ne [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed, or whose cells moved, lose their wires.
+  lassign [snapshot $block] nets_after insts_after
+  set moved {}
+  dict for {name place} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $place} {
+      lappend moved $name
+    }
+  }
+  set touched [dict create]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: [llength $moved] cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires destroyed"
+  global_route -end_incremental -congestion_report_file $build_dir/6_3_eco_congestion.rpt
+
+  detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set markers 0
+  if {[file exists $build_dir/6_3_eco_drc.rpt]} {
+    set channel [open $build_dir/6_3_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "eco: $markers router violations"
+
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  if {[catch {check_placement -verbose} message]} {
+    puts $message
+    stop_on 1 "placement is not legal after the ECO"
+  }
+  global_connect
+
+  save_stage 6_route
+  write_def $build_dir/6_route.def
+  stop_on [expr {$markers > 0}] "$markers router violations remain after the ECO, see $build_dir/6_3_eco_drc.rpt"
+}

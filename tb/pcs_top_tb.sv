@@ -163,6 +163,7 @@ module pcs_top_tb;
   // CLOCK SOURCES
   real rx_ppm [8];
   real rx_edge [8];
+  bit rx_hold [8];                              // rx clock held low, so that the rx domain gives no acknowledge
 
   initial begin
     wait (clocks_on);
@@ -200,6 +201,7 @@ module pcs_top_tb;
   int idle_max;
   bit lane_traffic [8];
   int lane_quota [8];                           // packets still to start, -1 for no limit
+  int lane_spacing [8];                         // fill words after each packet
   int len_min [8];
   int len_max [8];
   int zero_percent [8];
@@ -247,6 +249,9 @@ module pcs_top_tb;
   int flush_held_index [4];
   int flush_next_lane [4];                      // the packet after it
   int flush_next_index [4];
+  bit cut_next [8];                             // next unbonded packet cut by a sync header error
+  bit break_before_marker [8];                  // sync header error three data blocks ahead of the next marker
+  int lag_breaks [8];
 
   // SCOREBOARD STATE
   logic [31:0] store [8][MAX_WORDS];
@@ -420,6 +425,10 @@ module pcs_top_tb;
         make_packet(lane, random_range(lane, len_min[lane], len_max[lane]), 0);
         if (lane_quota[lane] > 0)
           lane_quota[lane]--;
+        for (int i = 0; i < lane_spacing[lane]; i++) begin
+          word_queue[lane].push_back(FILL_WORD);
+          word_meta[lane].push_back(-1);
+        end
       end
       if (word_queue[lane].size() == 0)
         return FILL_WORD;
@@ -431,6 +440,10 @@ module pcs_top_tb;
 
     index = meta / 4;
     if (meta % 2 == 1) begin
+      if (cut_next[lane]) begin
+        sent_cut[lane][index] = 1'b1;
+        cut_next[lane] = 1'b0;
+      end
       sent_start[lane][index] = $realtime;
       if (sent_damage[lane][index] || sent_cut[lane][index])
         break_time[lane] = $realtime;
@@ -559,6 +572,14 @@ module pcs_top_tb;
       flush_stage[port] = (flush_stage[port] + 1) % 4;
   endfunction
 
+  // The segment that a marker starts, already planned on both channels, must reach the switch whole.
+  function automatic void require_segment(int port, int number);
+    for (int lane = 2 * port; lane <= 2 * port + 1; lane++)
+      for (int i = 0; i < sent_count[lane]; i++)
+        if (sent_segment[lane][i] >= 0 && sent_segment[lane][i] % 256 == number)
+          sent_required[lane][i] = 1'b1;
+  endfunction
+
   function automatic void port_slot_step(int port);
     int offset;
     int kind;
@@ -586,6 +607,16 @@ module pcs_top_tb;
       if (kind_queue[lane].size() == 0)
         port_slot_step(lane / 2);
       kind = kind_queue[lane].pop_front();
+      if (break_before_marker[lane] && kind == KIND_DATA && kind_queue[lane].size() >= 3
+          && kind_queue[lane][0] == KIND_DATA && kind_queue[lane][1] == KIND_DATA
+          && kind_queue[lane][2] % 256 == KIND_MARKER) begin
+        break_before_marker[lane] = 1'b0;
+        lag_breaks[lane]++;
+        require_segment(lane / 2, kind_queue[lane][2] / 256);
+        header_errors_left[lane] = 1;
+        header_error_countdown[lane] = 0;
+        break_time[lane] = $realtime;
+      end
     end
     else if (lane_blocks[lane] % MARKER_PERIOD == 0) begin
       kind = KIND_MARKER + 256 * int'((lane_blocks[lane] / MARKER_PERIOD) % 256);
@@ -702,7 +733,8 @@ module pcs_top_tb;
       forever begin
         rx_edge[k] = rx_edge[k] + RX_PERIOD_NS / (2.0 * (1.0 + 1.0e-6 * rx_ppm[k]));
         #(rx_edge[k] - $realtime);
-        rx_clk[k] = ~rx_clk[k];
+        if (rx_clk[k] || !rx_hold[k])
+          rx_clk[k] = ~rx_clk[k];
       end
     end
 
@@ -731,10 +763,14 @@ module pcs_top_tb;
   logic [3:0] held_flags [4];
   longint core_cycle;
   int core_reset_cycles;
+  int core_run_cycles;                          // falling edges since core_rst_n last rose
   bit measure [4];
   longint measure_first [4];
   longint measure_last [4];
   int measure_words [4];
+  bit phase_on;
+  longint phase_origin;                         // core_clk edges up to the release of core reset
+  int lane_phases [8][$];                       // cycle of each packet's first word, modulo 33
 
   function automatic void check_packet(int port, logic [1:0] dwords);
     logic [31:0] header;
@@ -806,6 +842,8 @@ module pcs_top_tb;
         fail($sformatf("port %0d delivered lane %0d packet %0d sent at %0.3f us after a core reset released at %0.3f us",
                        port, lane, index, sent_start[lane][index] / 1000.0, stale_after[lane][w] / 1000.0));
     sent_delivered[lane][index] = 1'b1;
+    if (phase_on)
+      lane_phases[lane].push_back(int'((core_cycle - phase_origin - longint'(words - 1)) % 33));
     delivery_times[port].push_back($realtime);
     delivered_lanes[port].push_back(lane);
     lane_delivered[lane]++;
@@ -861,10 +899,14 @@ module pcs_top_tb;
   // next rising edge when valid and the ready set here are both high.
   always @(negedge core_clk) begin
     logic ready;
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       core_reset_cycles++;
-    else
+      core_run_cycles = 0;
+    end
+    else begin
       core_reset_cycles = 0;
+      core_run_cycles++;
+    end
     for (int p = 0; p < 4; p++) begin
       case (ready_mode[p])
         READY_HIGH: ready = 1'b1;
@@ -884,6 +926,10 @@ module pcs_top_tb;
           held[p] = 1'b0;
         end
         else begin
+          // A packet needs the lane's buffer to refill to 16 blocks, over 100 cycles.
+          if (core_run_cycles <= 64 && sw_valid[p])
+            fail($sformatf("sw%0d_valid high %0d cycles after core reset, before any packet can be complete",
+                           p, core_run_cycles));
           if (held[p] && (!sw_valid[p] || sw_data[p] != held_data[p]
                           || {sw_sop[p], sw_eop[p], sw_dwords[p]} != held_flags[p]))
             fail($sformatf("port %0d word changed before it moved", p));
@@ -921,6 +967,8 @@ module pcs_top_tb;
   real host_response_time;
   int ring_reset_cycles;
   int ring_reset_edges;
+  int ring_run_cycles;                          // falling edges since ring_rst_n last rose
+  int response_age;                             // falling edges since the last response
   bit ring_reset_seen;                          // a ring reset since the last falling edge, however short
 
   // results by ticket, for requests queued ahead of time
@@ -960,6 +1008,11 @@ module pcs_top_tb;
       ring_reset_cycles++;
     else
       ring_reset_cycles = 0;
+    if (reset_pulse)
+      ring_run_cycles = 0;
+    else
+      ring_run_cycles++;
+    response_age++;
 
     // The master's flops clear at the first ring_clk edge of a reset, however short.
     if (monitor_on && !ring_rst_n && ring_reset_edges >= 1) begin
@@ -978,7 +1031,15 @@ module pcs_top_tb;
         fail("reg_req_ready high while a request is outstanding");
       if (reg_rsp_valid && ring_rst_n && host_state != HOST_TAKEN && host_state != HOST_WAIT)
         fail("response without a request");
+
+      // Ready is high from the cycle after a response, and within three cycles of a ring reset, until a request moves.
+      if ((host_state == HOST_IDLE || host_state == HOST_REQUEST) && !reg_req_ready && ring_run_cycles > 3
+          && response_age >= 1)
+        fail($sformatf("reg_req_ready low with no request outstanding, %0d cycles after the last response",
+                       response_age - 1));
     end
+    if (reg_rsp_valid)
+      response_age = 0;
 
     case (host_state)
       HOST_TAKEN, HOST_WAIT: begin
@@ -1185,13 +1246,13 @@ module pcs_top_tb;
   endtask
 
   // Packets still on their way at the cut-off are left out.
-  function automatic void account(real cutoff = 1.0e12);
+  function automatic void account(real cutoff = 1.0e12, real from_ns = 0.0);
     real finish;
     for (int k = 0; k < 8; k++) begin
       lost_unexplained[k] = 0;
       lost_allowed[k] = 0;
       for (int i = 0; i < sent_count[k]; i++) begin
-        if (sent_start[k][i] < 0.0 || sent_delivered[k][i])
+        if (sent_start[k][i] < from_ns || sent_delivered[k][i])
           continue;
         finish = sent_end[k][i] < 0.0 ? $realtime : sent_end[k][i];
         if (finish > cutoff)
@@ -1417,6 +1478,71 @@ module pcs_top_tb;
       if (!turns)
         fail($sformatf("port %0d did not take three packets from each channel in turn: lanes%s", p, lanes));
     end
+    unbonded_break(0, 1'b0);
+    unbonded_break(1, 1'b0);
+    unbonded_break(0, 1'b1);
+    unbonded_break(1, 1'b1);
+  endtask
+
+  // Complete packets of both channels wait behind ready low when one channel of every unbonded
+  // port breaks, by a bad HEC or inside a packet. Every packet of the other channel, and every
+  // packet of the broken channel sent after the break, must still leave.
+  task automatic unbonded_break(int channel, bit cut);
+    real start;
+    real broken;
+    int lane;
+    int other;
+    int missing;
+
+    start = $realtime;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_LOW;
+    for (int k = 0; k < 8; k++) begin
+      len_min[k] = 16;
+      len_max[k] = 40;
+      lane_quota[k] = 2;
+      lane_traffic[k] = 1'b1;
+    end
+    wait_for_lanes(1'b0);
+    wait_ns(600.0);
+    for (int p = 0; p < 4; p++) begin
+      lane = 2 * p + channel;
+      if (cut)
+        cut_next[lane] = 1'b1;
+      else
+        hec_errors_left[lane] = 1;
+      lane_quota[lane] = 1;
+    end
+    wait_for_lanes(1'b0);
+    wait_ns(300.0);
+    broken = $realtime;
+    for (int p = 0; p < 4; p++)
+      lane_quota[2 * p + channel] = 2;
+    wait_for_lanes(1'b0);
+    wait_ns(600.0);
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_HIGH;
+    wait_ns(1200.0);
+    for (int p = 0; p < 4; p++) begin
+      other = 2 * p + 1 - channel;
+      missing = 0;
+      for (int i = 0; i < sent_count[other]; i++)
+        if (sent_start[other][i] >= start && !sent_delivered[other][i])
+          missing++;
+      if (missing != 0)
+        fail($sformatf("unbonded port %0d lost %0d complete packets of lane %0d at a break on lane %0d",
+                       p, missing, other, 2 * p + channel));
+
+      // delineation is back in sync on the fill before these
+      lane = 2 * p + channel;
+      missing = 0;
+      for (int i = 0; i < sent_count[lane]; i++)
+        if (sent_start[lane][i] >= broken && !sent_delivered[lane][i])
+          missing++;
+      if (missing != 0)
+        fail($sformatf("unbonded port %0d lost %0d packets of lane %0d sent after its break", p, missing, lane));
+    end
+    note($sformatf("%s on channel %0d of every unbonded port behind ready low", cut ? "aborted packet" : "bad HEC", channel));
   endtask
 
   // RUN: PPM
@@ -2125,6 +2251,66 @@ module pcs_top_tb;
     end
     check_clear(port_addr(0, RESYNC_COUNT), EVENTS_NONE, 0, 1'b1, "cleared after a stall");
     check_clear(port_addr(2, RESYNC_COUNT), EVENTS_NONE, 2, 1'b1, "cleared after a stall");
+    swapped_stall();
+  endtask
+
+  // The stall again with ports 1 and 3 bonded and ports 0 and 2 unbonded, so that every port
+  // overflows its record queues in both modes. The far ends of ports 1 and 3 turn bonded while idle.
+  task automatic swapped_stall();
+    real start;
+    real stall;
+    int delivered [4];
+    int drops;
+
+    start = $realtime;
+    for (int p = 0; p < 4; p++)
+      delivered[p] = port_delivered[p];
+    port_bonded_far[1] = 1'b1;
+    port_bonded_far[3] = 1'b1;
+    order_check[0] = 1'b0;
+    order_check[2] = 1'b0;
+    reg_write(top_addr(BOND), 32'hA);
+    start_traffic();
+    wait_ns(2500.0);
+    reg_write(port_addr(1, RESYNC_COUNT), 32'h0);
+    reg_write(port_addr(3, RESYNC_COUNT), 32'h0);
+    order_from[1] = port_sequence[1];
+    order_from[3] = port_sequence[3];
+    order_check[1] = 1'b1;
+    order_check[3] = 1'b1;
+    wait_ns(1000.0);
+    check_count(port_addr(1, RESYNC_COUNT), 0, 0, "minimum packets resynchronize");
+    check_count(port_addr(3, RESYNC_COUNT), 0, 0, "minimum packets resynchronize");
+
+    stall = $realtime;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_LOW;
+    wait_ns(400.0);
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_HIGH;
+    allow_port_loss(1, stall - 500.0, $realtime + 2500.0);
+    allow_port_loss(3, stall - 500.0, $realtime + 2500.0);
+    wait_ns(4000.0);
+    stop_traffic();
+    wait_ns(1500.0);
+
+    account(stall - 1000.0, start + 3000.0);
+    for (int p = 0; p < 4; p++)
+      expect_no_loss(p);
+    account(1.0e12, start + 3000.0);
+    for (int p = 0; p < 4; p++) begin
+      read_count(port_addr(p, DROP_COUNT), drops);
+      if (drops == 0)
+        fail($sformatf("port %0d dropped nothing behind full record queues", p));
+      if (p % 2 == 0 && port_unexplained(p) != drops)
+        fail($sformatf("port %0d lost %0d packets behind full record queues, DROP_COUNT is %0d", p, port_unexplained(p), drops));
+      if (p % 2 == 1)
+        expect_no_loss(p);
+      check_count(port_addr(p, PORT_PACKET_COUNT), port_delivered[p] - delivered[p], port_delivered[p] - delivered[p],
+                  "port packets");
+    end
+    check_count(port_addr(1, RESYNC_COUNT), 1, 65535, "bonded record queue overflow");
+    check_count(port_addr(3, RESYNC_COUNT), 1, 65535, "bonded record queue overflow");
   endtask
 
   // RUN: IDLE
@@ -2172,6 +2358,7 @@ module pcs_top_tb;
         for (int k = 0; k < 8; k++)
           check_read(lane_addr(k, CORE_STATUS), 32'h7F, 32'h04, "lane idle after unplug");
         check_read(lane_addr(5, RX_STATUS), 32'h7, 32'h4, "lane status after unplug");
+        idle_rx_resets();
       end
       for (int p = 0; p < 4; p++)
         check_read(port_addr(p, PORT_STATUS), 32'h4, 32'h4, "port gated with both lanes idle");
@@ -2266,6 +2453,39 @@ module pcs_top_tb;
       expect_delivery_after(k, replug + 2000.0);
   endtask
 
+  // Every rx reset seen on the core side sends exactly one stream-break word, also in an idle
+  // lane, which then returns to idle. The resets last from under two rx cycles to 100 ns.
+  task automatic idle_rx_resets();
+    int aborts [8];
+    int after;
+
+    for (int k = 0; k < 8; k++)
+      read_count(lane_addr(k, ABORT_COUNT), aborts[k]);
+    fork
+      begin
+        for (int k = 0; k < 8; k++)
+          fork
+            automatic int lane = k;
+            begin
+              wait_ns(0.7 * real'(lane));
+              rx_rst_n[lane] = 1'b0;
+              wait_ns(lane == 0 ? 5.0 : 14.0 * real'(lane));
+              rx_rst_n[lane] = 1'b1;
+            end
+          join_none
+        wait fork;
+      end
+    join
+    note("rx reset of every idle lane");
+    wait_ns(400.0);
+    for (int k = 0; k < 8; k++) begin
+      read_count(lane_addr(k, ABORT_COUNT), after);
+      if (after != aborts[k] + 1)
+        fail($sformatf("lane %0d counted %0d stream breaks for one rx reset while idle", k, after - aborts[k]));
+      check_read(lane_addr(k, CORE_STATUS), 32'h7F, 32'h04, "lane idle again after its rx reset");
+    end
+  endtask
+
   // RUN: SKEW
   // One channel of every bonded port lags the other by eight blocks. On the leading channel a
   // marker and a LEN 0 packet are recorded, and a bad HEC right behind them breaks the channel
@@ -2333,7 +2553,8 @@ module pcs_top_tb;
   endtask
 
   // RUN: LOCK
-  // Lock time, the test-mode clock hold, counter steps and errors from domains in reset.
+  // Lock time, the test-mode clock hold, counter steps, errors from domains in reset and the
+  // lanes' read slots after core reset.
   task automatic wait_for_lanes(bit markers);
     bit busy;
     do begin
@@ -2466,8 +2687,82 @@ module pcs_top_tb;
       fail($sformatf("top in core reset answered %s after %0.1f ns, a read takes %0.1f ns",
                      error ? "an error" : "without error", latency, top_latency));
     before_ring_fall();
+    release_in_first_half();
+    lane_slot_offsets();
+  endtask
+
+  // The release lands just after a rising edge of core_clk. A domain clocked on the other
+  // edge then leaves reset half a cycle early and runs a whole top cycle ahead.
+  task automatic release_in_first_half();
+    @(posedge core_clk);
+    #(0.1);
     core_rst_n = 1'b1;
-    wait_ns(100.0);
+    phase_origin = core_cycle;
+  endtask
+
+  // Every lane reads its buffer in the same five slots of 33 cycles, counted from the release
+  // of core reset. Lone one-word packets, on one channel of every port at a time, must then
+  // leave each port at one offset from those slots, the same for every lane.
+  task automatic lane_slot_offsets();
+    int slots [5];
+    bit shared [33];
+    bit fits;
+    bit in_slot;
+    bit any;
+    string text;
+
+    slots = '{0, 7, 13, 20, 26};
+    phase_on = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      len_min[k] = 0;
+      len_max[k] = 0;
+      lane_spacing[k] = 40;
+      lane_delivered[k] = 0;
+      lane_phases[k].delete();
+    end
+    wait_ns(1500.0);
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int p = 0; p < 4; p++) begin
+        lane_quota[2 * p + channel] = 8;
+        lane_traffic[2 * p + channel] = 1'b1;
+      end
+      wait_for_lanes(1'b0);
+      wait_ns(300.0);
+    end
+    phase_on = 1'b0;
+    stop_traffic();
+
+    for (int offset = 0; offset < 33; offset++)
+      shared[offset] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      text = "";
+      foreach (lane_phases[k][i])
+        text = {text, $sformatf(" %0d", lane_phases[k][i])};
+      note($sformatf("lane %0d packets left at cycles%s modulo 33", k, text));
+      if (lane_phases[k].size() != 8)
+        fail($sformatf("lane %0d delivered %0d of 8 lone packets after core reset", k, lane_phases[k].size()));
+      for (int offset = 0; offset < 33; offset++) begin
+        fits = 1'b1;
+        foreach (lane_phases[k][i]) begin
+          in_slot = 1'b0;
+          for (int s = 0; s < 5; s++)
+            if ((lane_phases[k][i] - offset + 33) % 33 == slots[s])
+              in_slot = 1'b1;
+          if (!in_slot)
+            fits = 1'b0;
+        end
+        if (!fits)
+          shared[offset] = 1'b0;
+      end
+    end
+    any = 1'b0;
+    for (int offset = 0; offset < 33; offset++)
+      if (shared[offset]) begin
+        any = 1'b1;
+        note($sformatf("every lane's packets leave %0d cycles after a read slot, modulo 33", offset));
+      end
+    if (!any)
+      fail("the lanes' packets do not leave at one offset from the read slots 0, 7, 13, 20 and 26 of 33 cycles");
   endtask
 
   // RUN: FLUSH
@@ -2535,6 +2830,31 @@ module pcs_top_tb;
     for (int i = 0; i < 2 * FLUSH_SKEW; i++)
       kind_queue[2 * port + first_channel].push_front(KIND_IDLE);
     flush_episode(port, 1 - first_channel, cut);
+
+    // the other kind of break on both channels
+    wait_segments(port, 1);
+    for (int i = 0; i < 2 * FLUSH_SKEW; i++)
+      kind_queue[2 * port + 1 - first_channel].push_front(KIND_IDLE);
+    flush_episode(port, first_channel, !cut);
+    wait_segments(port, 1);
+    for (int i = 0; i < 2 * FLUSH_SKEW; i++)
+      kind_queue[2 * port + first_channel].push_front(KIND_IDLE);
+    flush_episode(port, 1 - first_channel, !cut);
+    wait_segments(port, 1);
+    lagging_break(port, first_channel);
+    lagging_break(port, first_channel);
+  endtask
+
+  // The lagging channel breaks in the fill just ahead of its marker n, after the leading channel's
+  // marker n is recorded. Only the lagging channel is emptied, so that pair ends the
+  // resynchronization and segment n arrives whole.
+  task automatic lagging_break(int port, int channel);
+    int lane;
+    lane = 2 * port + channel;
+    break_before_marker[lane] = 1'b1;
+    wait (!break_before_marker[lane]);
+    note($sformatf("sync header error on lane %0d three blocks ahead of its marker, port %0d", lane, port));
+    wait_segments(port, 2);
   endtask
 
   task automatic run_flush();
@@ -2561,7 +2881,7 @@ module pcs_top_tb;
     start_traffic();
     wait_ns(2000.0);
 
-    // bad HECs on ports 0 and 1, aborted packets on ports 2 and 3, each channel once
+    // bad HECs first on ports 0 and 1, aborted packets first on ports 2 and 3, each kind on each channel once
     fork
       flush_port(0, 0, 1'b0, 0);
       flush_port(1, 1, 1'b0, 1);
@@ -2575,15 +2895,15 @@ module pcs_top_tb;
     account();
     for (int p = 0; p < 4; p++) begin
       expect_no_loss(p);
-      check_count(port_addr(p, RESYNC_COUNT), 2, 2, "one resynchronization for each break");
+      check_count(port_addr(p, RESYNC_COUNT), 6, 6, "one resynchronization for each break");
       check_count(port_addr(p, DROP_COUNT), 0, 0, "no drops behind a stalled port");
       check_count(port_addr(p, PORT_PACKET_COUNT), port_delivered[p], port_delivered[p], "packets sent to the switch");
       check_read(port_addr(p, PORT_STATUS), 32'h3, 32'h1, "port merging again");
     end
     for (int k = 0; k < 8; k++) begin
-      check_count(lane_addr(k, ABORT_COUNT), 1, 1, "one stream break on each lane");
-      check_count(lane_addr(k, HEC_ERROR_COUNT), k < 4 ? 1 : 0, k < 4 ? 1 : 0, "bad HECs");
-      check_count(lane_addr(k, HEADER_ERROR_COUNT), k < 4 ? 0 : 1, k < 4 ? 0 : 1, "sync header errors");
+      check_count(lane_addr(k, ABORT_COUNT), 2 + lag_breaks[k], 2 + lag_breaks[k], "one stream break for each break");
+      check_count(lane_addr(k, HEC_ERROR_COUNT), 1, 1, "bad HECs");
+      check_count(lane_addr(k, HEADER_ERROR_COUNT), header_errors_sent[k], header_errors_sent[k], "sync header errors");
       check_count(lane_addr(k, LOCK_LOSS_COUNT), 0, 0, "lock kept");
       expect_delivery_after(k, stop_time - 1500.0);
     end
@@ -2870,6 +3190,66 @@ module pcs_top_tb;
       check_read(writable_address(r), 32'hFFFF_FFFF, writable_reset(r), "writable register after writes elsewhere");
 
     walk_registers(10'b11_0000_1111);
+    stalled_rx_domains();
+  endtask
+
+  // A lane's rx domain with its clock held gives no acknowledge. A ring reset while that lane's node
+  // waits must clear the node on every lane, so that no late answer follows and the node then
+  // times out afresh after 64 cycles. After a time-out the node answers errors until the domain has
+  // carried out the late access.
+  task automatic stalled_rx_domains();
+    real base;
+    real latency;
+    logic [31:0] data;
+    bit error;
+    int flight;
+    int ticket [3];
+    int other;
+
+    for (int k = 0; k < 8; k++)
+      reg_write(lane_addr(k, BER_WINDOW), sweep_window(k));
+    timed_read(lane_addr(0, BER_WINDOW), data, error, base);
+    for (int k = 0; k < 8; k++) begin
+      rx_hold[k] = 1'b1;
+      wait_ns(2.0 * RX_PERIOD_NS);
+
+      // Ring reset while the node waits for its acknowledge. Requests to another lane and to the
+      // top wait through it, and the lane is read again once a kept wait would have timed out.
+      other = (k + 4) % 8;
+      host_post(1'b0, lane_addr(k, BER_WINDOW), 32'h0, flight);
+      wait (host_state == HOST_TAKEN || host_state == HOST_WAIT);
+      repeat (24) @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      host_post(1'b0, lane_addr(other, LANE_ID), 32'h0, ticket[0]);
+      host_post(1'b0, top_addr(MARKER_TIMEOUT), 32'h0, ticket[1]);
+      host_post(1'b0, lane_addr(other, BER_WINDOW), 32'h0, ticket[2]);
+      #(k % 2 == 0 ? 3.0 : 25.0);
+      ring_rst_n = 1'b1;
+      wait (host_done > ticket[2]);
+      if (!result_lost[flight % RESULTS])
+        fail($sformatf("lane %0d: the access in flight at a ring reset was answered", k));
+      check_result(ticket[0], lane_addr(other, LANE_ID), 1'b0, 32'(other), 32'hFFFF_FFFF,
+                   $sformatf("after a ring reset beside the stalled rx domain of lane %0d", k));
+      check_result(ticket[1], top_addr(MARKER_TIMEOUT), 1'b0, 32'd256, 32'hFFFF_FFFF,
+                   $sformatf("after a ring reset beside the stalled rx domain of lane %0d", k));
+      check_result(ticket[2], lane_addr(other, BER_WINDOW), 1'b0, sweep_window(other), 32'hFFFF_FFFF,
+                   $sformatf("after a ring reset beside the stalled rx domain of lane %0d", k));
+      check_read(lane_addr(k, LANE_ID), 32'hFFFF_FFFF, 32'(k),
+                 $sformatf("lane %0d core domain after a ring reset beside its stalled rx domain", k));
+
+      // the time-out, counted afresh
+      wait_ns(30.0 * RING_PERIOD_NS);
+      timed_read(lane_addr(k, BER_WINDOW), data, error, latency);
+      note($sformatf("lane %0d with its rx clock held answered after %0.1f ns, a read takes %0.1f ns", k, latency, base));
+      if (!error || latency < base + 58.0 * RING_PERIOD_NS || latency > base + 68.0 * RING_PERIOD_NS)
+        fail($sformatf("lane %0d with its rx clock held answered %s after %0.1f ns, expected an error after 64 cycles",
+                       k, error ? "an error" : "without error", latency));
+      check_error(lane_addr(k, LANE_ID), $sformatf("lane %0d node with a late access pending", k));
+      rx_hold[k] = 1'b0;
+      wait_ns(10.0 * RING_PERIOD_NS);
+      check_read(lane_addr(k, BER_WINDOW), 32'hFFFF_FFFF, sweep_window(k),
+                 $sformatf("lane %0d after its late access", k));
+    end
   endtask
 
   // MAIN
@@ -2886,6 +3266,11 @@ module pcs_top_tb;
     idle_min = 512;
     idle_max = 2040;
     core_cycle = 0;
+    core_run_cycles = 0;
+    phase_on = 1'b0;
+    phase_origin = 0;
+    ring_run_cycles = 0;
+    response_age = 100;
     core_reset_cycles = 0;
     core_reset_edges = 0;
     bytes_delivered = 0;
@@ -2906,6 +3291,8 @@ module pcs_top_tb;
       phy_data[k] = '0;
       rx_ppm[k] = 0.0;
       rx_edge[k] = 0.0;
+      rx_hold[k] = 1'b0;
+      lane_spacing[k] = 0;
       scrambler[k] = '0;
       line_bits[k] = '0;
       line_fill[k] = 0;
@@ -2937,6 +3324,9 @@ module pcs_top_tb;
       marker_drop_time[k] = 0.0;
       damage_next_segment[k] = 1'b0;
       damage_second[k] = 1'b0;
+      break_before_marker[k] = 1'b0;
+      cut_next[k] = 1'b0;
+      lag_breaks[k] = 0;
       markers_sent[k] = 0;
       store_count[k] = 0;
       sent_count[k] = 0;

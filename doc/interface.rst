@@ -87,7 +87,8 @@ Top ports
      - in
      - 16
      - ``ring_clk``
-     - ``[15:12]`` target (lane 0 to 7, top 8), ``[11:0]`` byte address
+     - ``[15:12]`` target (lane 0 to 7, top 8), ``[11:0]`` byte address;
+       ``[1:0]`` are ignored, since every register is a 32-bit word
    * - ``reg_req_wdata``
      - in
      - 32

@@ -87,9 +87,10 @@ reason = "each lane releases its resets through its own pcs_reset_sync, which th
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane*.out_*", "u_lane*.stat_*", "u_lane*.ring_out_*", "u_ring_master.ring_out_*", "phy*_data", "phy*_los"]
-modes = ["shift"]
-reason = "the lanes' timing views are functional, so in shift their pins keep the functional clocks while the top's registers shift on scan_clk; in shift only the chains carry data, and each lane's shift paths are checked at its own level"
+from = ["*"]
+to = ["u_lane*.scan_in*"]
+modes = ["func"]
+reason = "the top's chain segments end on the lanes' scan inputs, which the lanes' views time on their own clocks; in func mode scan_en holds every lane flop on its functional input, so these pins are never read"
 
 [[crossing]]
 scheme = "reset"
@@ -112,6 +113,11 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 what = "latch"
 names = ["*lockup*"]
 reason = "each chain segment ends in a lockup latch, so that the next segment can shift on the same edge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_req_addr[0]", "reg_req_addr[1]"]
+reason = "registers are 32-bit words, so the two lowest byte-address bits select nothing (interface specification, host register port)"
 
 [power]
 workload = "test=workload"

@@ -124,6 +124,54 @@ slack. A dash means the stage does not give the figure.
      - -
      - 55,315 core
 
+   * - 10
+     - cc07501
+     - pcs_top
+     - detailed route (8 iterations) and finish, flow's extraction
+     - 53,219
+     - +11.4
+     - 0.0
+     - -41.6 (SS, no ECO)
+     - 0
+     - 2,042 router markers
+     - 55,315 core, 63.5%
+
+   * - 11
+     - cc07501
+     - pcs_top, lanes on the M6 pitch
+     - placement
+     - 45,202
+     - +19.5
+     - 0.0
+     - +8.7 (before the tree)
+     - -
+     - -
+     - 55,315 core, 62.1%
+
+   * - 12
+     - cc07501
+     - pcs_top, lanes on the M6 pitch
+     - clock tree, hold repaired
+     - 53,231
+     - +6.7
+     - 0.0
+     - +1.3 (FF)
+     - -
+     - -
+     - 55,315 core, 63.5%
+
+   * - 13
+     - cc07501
+     - pcs_top, lanes on the M6 pitch
+     - global route, repaired
+     - 45,159 placed
+     - +10.0
+     - 0.0
+     - -21.2 (SS, no hold repair)
+     - 0
+     - -
+     - 55,315 core
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -132,4 +180,6 @@ break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
 (counters behind the idle gates, register-file straps, shift ports in the
 flow's constraints), ``07_rtl_freeze.rst`` (RTL freeze and the lane outline),
 ``08_top_backend.rst`` (lane views, pin access at the staging buffers, the
-top's tree and global route). Runs 07 to 09 are on the lane of run 06.
+top's tree and global route), ``09_top_routing.rst`` (lane pins off the M6
+pitch, the first whole top sign-off, the hold ECO stage). Runs 07 to 13 are on
+the lane of run 06.

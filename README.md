@@ -23,10 +23,14 @@ north, M5 and M6 straps across.
 **Not signed off.** The RTL is frozen at commit `ad4bbbd` (runs/07). The lane
 is routed and streamed to GDS, and its whole `signoff` run gives **SIGNOFF
 PASS** (27 checks, runs/06, commit `b2fb418`, figures in `runs/signoff.csv`).
-The top has its clock tree and global route (no overflow, runs/08); its
-detailed routing, GDS and whole `signoff` run are not done, and hold at the
-top still misses by up to 49 ps after global route. Lane figures are
-from commit `b2fb418` unless a row names another run.
+The top has been routed and streamed to GDS once (run 10, route and finish
+scripts of commit `cc07501`), but its router left 2,042 markers at the lanes'
+M6 edge pins, which stood 0.048 um off the M6 pitch. Its whole `signoff` run
+was started on that GDS; the results it had reached when these figures were
+taken are in the table and in runs/09, and its drc check had not finished.
+The floorplan now puts the lanes on the pitch (runs 11 to 13, through global
+route). Lane figures are from commit `b2fb418` unless a row names another
+run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -37,7 +41,7 @@ from commit `b2fb418` unless a row names another run.
 | `bench_drain_words_per_cycle` | 1.0 | 1.0 | top bench, run drain |
 | lane mutants (all / control) | 85% / 70% | 90% / 95% | `signoff` mutants |
 | lane coverage (lines / branches) | 90% | pass | `signoff` coverage |
-| top mutants (all / control) | 85% / 70% | **80%** / 90% (miss) | `signoff --only mutants`, 24 of 30 |
+| top mutants (all / control) | 85% / 70% | **83%** / 90% (miss) | `signoff --only mutants`, 25 of 30, commit `693a325` |
 | top coverage | 90% | pass | `signoff --only coverage` |
 | lane cells (synthesis) | 63,000 (1.5 x planned) | 8,962 | `build/pcs_lane/1_synth_cells.rpt` |
 | top logic cells (synthesis) | 36,000 (1.5 x planned) | 34,186 | `build/pcs_top/1_synth_cells.rpt` |
@@ -49,14 +53,22 @@ from commit `b2fb418` unless a row names another run.
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.462 of 3.244 mW) | `scripts/idle_power.tcl`; register files estimated |
 | lane clock insertion, nominal (TT) | rx 250 ps, core 270 ps | rx 145.1 ps mean, core 145.0 ps mean, 26.4 ps spread | `build/pcs_lane/7_finish_clocks.rpt` |
 | lane SLVT share | <= 28% | 3.5% (351 of 10,029 cells) | `scripts/slvt_share.tcl` |
+| top SLVT share, with the eight lanes | <= 28% | 3.4% (4,316 of 125,387 cells) | `scripts/slvt_share.tcl`, run 10 |
 | lane utilization, placed / final | 54% planned, 52 to 60% | 54.1% / 59.1% | `scripts/slvt_share.tcl` |
 | top scan chains, placed top with the final lanes | every chain shifts | pass, 8 chains of 3,114 to 3,123 flops | `scripts/scan_shift.py --level pcs_top` |
 | top core_clk setup, placed, SS, 5% OCV | >= -48 ps | +19.6 ps | runs/08, commit `2295101` |
 | top after the tree, SS / FF | setup and hold met | setup +5.2 / +228.3 ps, hold +8.5 / +7.4 ps | runs/08, 3,125 hold buffers |
 | top core_clk insertion at its registers, SS, flow's estimate | 595 ps with OCV | 439 to 502 ps, mean 454 ps | `5_cts_clocks.rpt`, runs/08 |
 | top after global route and repair, SS / FF | setup and hold met | setup +10.1 / +196.6 ps, **hold -48.9 / -33.2 ps** | runs/08, commit `4e471c0` |
-| top detailed routing, GDS, whole `signoff` | SIGNOFF PASS | **not done** | |
-| core_clk insertion and skew across the hierarchy, Gray buses, flat timing of the top | specification | not yet run | need the routed top |
+| top detailed routing | no marker | **2,042 markers**, all but 12 at the lanes' M6 edge pins | run 10, runs/09 |
+| top final, flow's extraction, SS / TT / FF | setup and hold met | setup +11.4 / +151.5 / +202.3 ps, **hold -41.6 / -34.9 / -33.5 ps** | run 10, `7_finish_corners.rpt` |
+| top whole `signoff` run, commit `693a325` | SIGNOFF PASS | **not complete** (drc still running); failing so far: equiv, electrical, slack, lvs | runs/09 |
+| top func mode, signoff's extraction | setup and hold met | setup met at SS, TT, FF; **hold -6.3 ps at FF** (3 endpoints) | `signoff` slack, run 10 |
+| top shift mode, signoff's extraction | met | **setup -4.65 ns, hold -241 ps at SS** on the lanes' functional views; flat timing meets setup in shift | `signoff` slack, run 10 |
+| top with the lanes on the M6 pitch, global route, SS / FF | setup and hold met | setup +10.0 / +182.4 ps, **hold -21.2 / -20.6 ps**, no overflow | run 13, runs/09 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, worst spread 57.9 ps, worst delay 165.4 ps | `scripts/gray_buses.tcl`, run 10 |
+| core_clk and rx_clk across the hierarchy, SS, OCV and CRPR | core_clk 595 ps, skew 100 ps; rx_clk 350 ps, skew 80 ps | core_clk 591.8 ps, **skew 214.1 ps** (a lane's lockup latch latest); rx_clk 242.1 ps, skew 51.5 ps in every lane | `scripts/clock_tree.tcl`, run 10 |
+| top flat timing, both modes, SS / TT / FF | no negative slack | setup met everywhere (worst +11.4 ps, func SS); **hold -19.2 ps func FF, -58.0 ps shift FF** (no hold ECO) | `scripts/flat_timing.tcl`, run 10 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -65,18 +77,25 @@ size.
 
 ## Open
 
-- The top's detailed routing, GDS and whole `signoff` run, and its
-  hand-off views. Hold at the top (up to 49 ps at SS after global route) is
-  left to a scripted ECO stage on the routed database, not yet written.
-- The own checks that need the routed top: flat timing across the hierarchy,
-  core_clk insertion and skew across it, rx_clk per lane, the 16 Gray buses
-  read flat.
-- Top mutants: 24 of 30 caught against 26; the survivors are listed in
+- The top with the lanes on the M6 pitch: detailed routing (started, not
+  finished when these figures were taken), the hold ECO stage on the routed
+  database, GDS and a whole `signoff` run that ends. The hold ECO stage
+  (`flow/scripts/eco.tcl`) has run on a trial of the lane only.
+- The whole `signoff` run of run 10 had not finished its drc check (157
+  windows, about six minutes each on three processes), so its report is not
+  complete.
+- Shift mode at the top misses setup by up to 4.65 ns on the lanes' PHY
+  inputs and hold by up to 241 ps where a chain leaves a lane. The cause
+  has not been read from the paths yet.
+- The equivalence check finds the 64 lane scan inputs connected differently
+  from the synthesised netlist, since the top's chains are stitched by
+  placement; the configuration does not yet describe that.
+- Top mutants: 25 of 30 caught against 26; the survivors are listed in
   `signoff/pending`.
 - Two additions to the top bench (counter clears on every lane and port, and
   channel skew in the flush run) were chosen after a mutation report that
-  quotes RTL names had been seen, so the top bench is no longer written from
-  the specification alone.
+  quotes RTL names had been seen, so the top bench is not written from the
+  specification alone.
 - Weaknesses found and not resolved: the top bench's far end ends some marker
   periods on an odd packet count; back-to-back lock windows with about 19
   words of loss of signal between them gave more `LOCK_LOSS_COUNT` counts
@@ -102,6 +121,7 @@ both levels and the scan shift simulation. It ends with a line
 | `make place LEVEL=pcs_lane` | synthesis, floorplan, power grid and placement of the lane |
 | `make finish LEVEL=pcs_lane` | the lane through clock tree, routing and GDS |
 | `make finish LEVEL=pcs_top` | the top to GDS, on the routed lane's views |
+| `make grt`, `make route`, `make eco` | global route and repair, detailed route, hold ECO on the routed database, each a stage of its own |
 | `make signoff` | both levels to GDS, then `signoff` on each and the own scripts |
 | `make model` | the Murphi model of the bonded merge, about four minutes, outside CI |
 | `make scan-shift LEVEL=pcs_lane` | shifts a pattern through every scan chain |

@@ -94,9 +94,11 @@ gave, by the time these figures were taken:
    * - check
      - verdict
      - figure and cause
-   * - lock, size, design, placement, grid, parasitics, corners, bench
+   * - lock, size, design, placement, grid, parasitics, corners, bench,
+       coverage, gatesim, constrained, sdc, macros
      - pass
-     - bench 25 of 25 items, runs 155 s in all
+     - bench 25 of 25 items, runs 155 s in all; gate-level simulation 24 of
+       24 items
    * - structure
      - fail
      - ``reg_req_addr[1:0]`` unread; registers are words, now listed under
@@ -109,19 +111,36 @@ gave, by the time these figures were taken:
    * - equiv
      - fail
      - the 64 lane scan inputs differ from the synthesised netlist
+   * - rtl
+     - fail
+     - 232 of 10,029 registers' next states differ from the RTL, and the 64
+       lane scan inputs; cause not analysed
    * - electrical
      - fail
      - slew over 320 ps at 52 pins at SS, 74 at FF (worst 382 ps)
+   * - clocks
+     - fail
+     - clock slew 90.7 ps at TT against 60 ps at 60 register clock pins
+   * - exceptions
+     - fail
+     - the two func-mode exceptions on the lane scan hops match no path
    * - slack
      - fail
      - func hold -6.3 ps at FF (3 endpoints); shift setup -4.65 ns on the
        PHY inputs, shift hold -241 ps at the lanes' scan outputs
+   * - routing
+     - fail
+     - 1,289 markers of the router's checker, at the lanes' M6 edge pins
    * - lvs
      - fail
      - 19 shorts, at the lanes' M6 edge pins
    * - drc
-     - no verdict
-     - 157 windows, 13 done after 15 minutes
+     - fail
+     - 6 times M6.AUX.3 ("M6 may not bend") in 121 of 602 windows, at the
+       lanes' M6 edge pins
+
+Power, drop and the mutants had not reported when these figures were
+taken.
 
 For structure and crossings, the configuration was mended after the whole
 run and both checks pass with ``--only structure,crossings`` on the same GDS.

@@ -86,7 +86,7 @@ finish stage's own extraction:
      - -33.5 ps, 152
 
 The whole ``signoff`` run on this top (configuration of commit ``693a325``)
-gave, by the time these figures were taken:
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +138,19 @@ gave, by the time these figures were taken:
      - fail
      - 6 times M6.AUX.3 ("M6 may not bend") in 121 of 602 windows, at the
        lanes' M6 edge pins
+   * - power, ir
+     - fail
+     - stopped: the specification's limits list ``fakeregfile_32x46`` under
+       ``power.macro_mw``, and signoff wants it as a macro of the top's
+       layout, where it sits only inside the lanes
+   * - record
+     - fail
+     - no ``pcs_top`` row in ``runs/signoff.csv``
+   * - mutants
+     - open
+     - 25 of 30 (bar 26), control 18 of 20
 
-Power, drop and the mutants had not reported when these figures were
-taken.
+The run ended ``SIGNOFF FAIL pcs_top (not signed off): 15 passed``.
 
 For structure and crossings, the configuration was mended after the whole
 run and both checks pass with ``--only structure,crossings`` on the same GDS.

@@ -26,9 +26,8 @@ PASS** (27 checks, runs/06, commit `b2fb418`, figures in `runs/signoff.csv`).
 The top has been routed and streamed to GDS once (run 10, route and finish
 scripts of commit `cc07501`), but its router left 2,042 markers at the lanes'
 M6 edge pins, which stood 0.048 um off the M6 pitch. Its whole `signoff` run
-on that GDS fails nine checks so far, most of them at those pins or for want
-of the top's hold ECO (table and runs/09); power, drop and the mutants had
-not reported when these figures were taken.
+on that GDS ends in SIGNOFF FAIL with 15 checks passed; most failures lie at
+those pins or wait for the top's hold ECO (table and runs/09).
 The floorplan now puts the lanes on the pitch (runs 11 to 13, through global
 route). Lane figures are from commit `b2fb418` unless a row names another
 run.
@@ -63,7 +62,7 @@ run.
 | top after global route and repair, SS / FF | setup and hold met | setup +10.1 / +196.6 ps, **hold -48.9 / -33.2 ps** | runs/08, commit `4e471c0` |
 | top detailed routing | no marker | **2,042 markers**, all but 12 at the lanes' M6 edge pins | run 10, runs/09 |
 | top final, flow's extraction, SS / TT / FF | setup and hold met | setup +11.4 / +151.5 / +202.3 ps, **hold -41.6 / -34.9 / -33.5 ps** | run 10, `7_finish_corners.rpt` |
-| top whole `signoff` run, commit `693a325` | SIGNOFF PASS | **fail**: equiv, rtl, electrical, clocks, exceptions, slack, routing, lvs, drc (6 M6 bends); structure and crossings mended since; power, drop and mutants had not reported | runs/09 |
+| top whole `signoff` run, commit `693a325` | SIGNOFF PASS | **SIGNOFF FAIL**, 15 passed; failed equiv, rtl, electrical, clocks, exceptions, slack, routing, lvs, drc (6 M6 bends), power and ir (stopped on a limit, `tool:` rows), record; structure and crossings mended since; mutants open | runs/09 |
 | top func mode, signoff's extraction | setup and hold met | setup met at SS, TT, FF; **hold -6.3 ps at FF** (3 endpoints) | `signoff` slack, run 10 |
 | top shift mode, signoff's extraction | met | **setup -4.65 ns, hold -241 ps at SS** on the lanes' functional views; flat timing meets setup in shift | `signoff` slack, run 10 |
 | top with the lanes on the M6 pitch, global route, SS / FF | setup and hold met | setup +10.0 / +182.4 ps, **hold -21.2 / -20.6 ps**, no overflow | run 13, runs/09 |
@@ -82,11 +81,14 @@ size.
   finished when these figures were taken), the hold ECO stage on the routed
   database, GDS and a whole `signoff` run that ends. The hold ECO stage
   (`flow/scripts/eco.tcl`) has run on a trial of the lane only.
-- The whole `signoff` run of run 10 had not reported power, drop and the
-  mutants when these figures were taken. Its failures stand in
-  `signoff/pending`, among them 232 registers whose next states differ
-  between the RTL and the netlists (gate-level simulation passes), clock slew
-  at 60 register pins, and two func-mode exceptions that match no path.
+- The failures of run 10's whole `signoff` run stand in `signoff/pending`,
+  among them 232 registers whose next states differ between the RTL and the
+  netlists (gate-level simulation passes), clock slew at 60 register pins,
+  and two func-mode exceptions that match no path.
+- `tool:` the top's power and drop checks stop because the specification's
+  limits list `fakeregfile_32x46` for the top, where it sits only inside the
+  lanes. Power and drop are measured at the lane level only (idle power
+  14.3%, drop 0.70%).
 - Shift mode at the top misses setup by up to 4.65 ns on the lanes' PHY
   inputs and hold by up to 241 ps where a chain leaves a lane. The cause
   has not been read from the paths yet.

@@ -19,7 +19,7 @@ cts: place
 # repair (grt_top.tcl) and repairs hold in a session of its own after it
 # (grt_hold.tcl); the lane's stage and hash stay as they are.
 GRT_SCRIPTS := $(SCRIPTS)/grt.tcl $(if $(filter pcs_top,$(LEVEL)),$(SCRIPTS)/grt_top.tcl $(SCRIPTS)/grt_hold.tcl)
-GRT_RUNS := $(if $(filter pcs_top,$(LEVEL)),$(call run,6_1_grt,grt_top) && $(call run,6_1_grt_hold,grt_hold),$(call run,6_1_grt,grt))
+GRT_RUNS = $(if $(filter pcs_top,$(LEVEL)),$(call run,6_1_grt,grt_top) && $(call run,6_1_grt_hold,grt_hold),$(call run,6_1_grt,grt))
 
 grt: cts
 	$(call stage,6_1_grt,$(BUILD_DIR)/5_cts.hash $(BACKEND_SETTINGS) $(GRT_SCRIPTS) $(SDC),$(BUILD_DIR)/6_1_grt.odb,$(GRT_RUNS))

@@ -9,7 +9,7 @@ OWN_STA := timeout 7200 sta -no_init -no_splash -threads 4 -exit
 OWN_LANE := CHECK_DIR=$(OWN_DIR) NETLIST_LANE=$(LANE_OUT)/layout/final.v
 OWN_TOP := $(OWN_LANE) NETLIST_TOP=$(TOP_OUT)/layout/final.v
 OWN_SPEF := SPEF_LANE=$(LANE_OUT)/parasitics/SS.spef SPEF_TOP=$(TOP_OUT)/parasitics/SS.spef
-OWN_CHECKS := own-gray own-clock own-slvt own-flat own-power
+OWN_CHECKS := own-gray own-clock own-slvt own-flat own-power own-hops
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -31,6 +31,12 @@ own-flat:
 
 own-power:
 	$(OWN_TOP) $(OWN_SPEF) $(OWN_STA) scripts/idle_power.tcl
+
+# The structure behind the top's func-mode cut of the lanes' scan pins, on the
+# final database of each level.
+own-hops:
+	LEVEL=pcs_lane BUILD_DIR=$(LANE_DIR) timeout 600 openroad -exit -no_init -threads 4 scripts/scan_hops.tcl
+	LEVEL=pcs_top BUILD_DIR=$(BUILD_ROOT)/pcs_top timeout 1800 openroad -exit -no_init -threads 4 scripts/scan_hops.tcl
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then the signoff command on both levels and

@@ -42,10 +42,10 @@ set macro_clock_buffer 1              ;# register file clock pins get a buffer o
 set place_density 0.60
 set min_route_layer M2
 set max_route_layer M7
-# Hold is repaired at global route, through grt_top.tcl, so that the ECO on
-# the routed database has only the difference of extraction left (run 23's
-# routing went in with hold misses of -40 ps, and its ECO's routing of 914
-# cells stopped on DRT-1231, run 24).
+# Hold is repaired at global route, in a session of its own after the setup
+# repair (grt_hold.tcl), so that the ECO on the routed database has only the
+# difference of extraction left (run 23's routing went in with hold misses of
+# -40 ps, and its ECO's routing of 914 cells stopped on DRT-1231, run 24).
 set route_hold_repair 1
 # Flat timing reads hold 4 to 6 ps below the level alone. A margin of 15 ps put
 # 580 buffers into the routed lane, whose routing then did not converge (run 14).

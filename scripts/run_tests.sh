@@ -48,6 +48,7 @@ step lane_function signoff_step signoff/pcs_lane.toml --only lock,design,bench,c
 step top_function signoff_step signoff/pcs_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 step xcheck sh scripts/xcheck.sh
 step lane_flow make ci-flow
+step scan_hops env LEVEL=pcs_lane BUILD_DIR=build/pcs_lane CHECK_DB=build/pcs_lane/4_place.odb openroad -exit -no_init -threads 4 scripts/scan_hops.tcl
 step lane_early signoff_step signoff/pcs_lane.toml --early build/pcs_lane/4_place.odb
 step scan_shift python3 scripts/scan_shift.py --level pcs_lane
 step top_synthesis make synth-pcs_top

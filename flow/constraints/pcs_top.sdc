@@ -177,28 +177,35 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # SCAN HOPS
 # Chains run from the top's core_clk registers into each lane and out again,
-# and a lane's first or last scan flop may sit on any lane clock. In the flow,
-# where scan_en is free, these hops carry nothing on the functional clocks and
-# cross clock domains, so those clocks get the crossing bound and no hold
-# check on them. scan_clk keeps its full checks, so shift hold is still
-# repaired.
-if {$sdc_mode eq "flow"} {
-  set scan_hops [get_pins {u_lane*/scan_in* u_lane*/scan_out*}]
+# and a lane's first or last scan flop may sit on any lane clock. On the
+# functional clocks the hops carry no data, so they get the crossing bound
+# and no hold check. Every scan flop takes scan_en on SE, so in func no SI pin
+# is read, and a lane's scan pins reach nothing but SI pins, lockup latches,
+# the next lane's scan_in and the scan_out ports (scripts/scan_hops.tcl checks
+# both levels' final databases for that). The timer can't see it, since the
+# kit's scan flops keep an SI check that no SE condition disables. Without
+# the bound, run 25 timed the hops as functional paths through the lanes'
+# views: setup -462.7 ps into u_lane5/scan_in[1], hold -41.4 ps out of
+# u_lane5/scan_out[1], at SS. In the flow scan_clk keeps its full checks, so
+# shift hold is still repaired.
+if {$sdc_mode ne "shift"} {
   set lane_clocks [get_clocks {core_clk ring_clk rx_clk*}]
-  set_max_delay 970 -ignore_clock_latency -from $lane_clocks -through $scan_hops -to $lane_clocks
-  set_false_path -hold -from $lane_clocks -through $scan_hops -to $lane_clocks
-}
-
-# In func the hops carry no data. Every scan flop takes scan_en on SE, which
-# func holds at 0, so no SI pin is read, and a lane's scan pins reach nothing
-# but SI pins, lockup latches, the next lane's scan_in and the scan_out ports
-# (scripts/scan_hops.tcl checks both levels' final databases for exactly
-# that). The timer can't see it: the kit's scan flops keep an SI check that no
-# SE condition disables, and a lane's view times its scan_in on whichever
-# lane clock its first scan flop sits, so the hops were timed as functional
-# crossings (run 25: setup -462.7 ps into u_lane5/scan_in[1], hold -41.4 ps
-# out of u_lane5/scan_out[1], at SS).
-if {$sdc_mode eq "func"} {
-  set_false_path -through [get_pins {u_lane*/scan_in*}]
-  set_false_path -through [get_pins {u_lane*/scan_out*}]
+  set_max_delay 970 -ignore_clock_latency -from $lane_clocks -to [get_pins u_lane*/scan_in*]
+  set_false_path -hold -from $lane_clocks -to [get_pins u_lane*/scan_in*]
+  set hop_ends {}
+  set hop_pins [get_pins u_lane*/scan_out*]
+  while {[llength $hop_pins]} {
+    set pin [lindex $hop_pins 0]
+    set hop_pins [lrange $hop_pins 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match {[BI][UN][FV]*} [get_property $cell ref_name]]} {
+        lappend hop_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend hop_ends $load
+      }
+    }
+  }
+  set_max_delay 970 -ignore_clock_latency -from $lane_clocks -to $hop_ends
+  set_false_path -hold -from $lane_clocks -to $hop_ends
 }

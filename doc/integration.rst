@@ -294,6 +294,16 @@ The constraints are in ``flow/constraints``: ``pcs_top_func.sdc`` and
 which ``scan_en`` and ``test_mode`` are left free. The lane has the same three
 files.
 
+The scan hops between the top and the lanes carry no data in func, since
+every scan flop takes ``scan_en`` on SE. The kit's scan flops still time SI
+with ``scan_en`` at 0, so the top's func and flow constraints bound the hops
+on the functional clocks like a crossing (``set_max_delay
+-ignore_clock_latency`` of 970 ps) and cut their hold, into the lanes'
+``scan_in`` pins and into the SI pins behind the lanes' ``scan_out`` pins.
+``scripts/scan_hops.tcl`` (``make own-hops``) checks on the final databases
+that a lane's scan pins reach nothing else. A chip-level timing run must keep
+these two exceptions with the lane views.
+
 Scan
 ----
 

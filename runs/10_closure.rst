@@ -566,3 +566,93 @@ run 24: 1,146, then 201 markers, then DRT-1231 at
 ``u_port3.u_input0.input_valid_q$_SDFF_PN0_/SE``; ``eco_top.tcl`` destroyed
 the wires of ``net918`` and routed again (1,339 markers after that round's
 first pass). Its end was not reached when this record was written.
+
+Run 26
+------
+
+Run 26 starts again from an empty ``build/`` on a new machine. The lane's
+global route stage ran nothing at first: ``GRT_RUNS`` in
+``flow/backend.mk`` was expanded when the file was included, before the
+Makefile defines the ``run`` macro, so the stage's command was empty and the
+shell stopped on ``Syntax error: "||" unexpected``. The variable is now
+expanded where it is used (commit ``e397206``), for the lane and the top. The
+lane then ran to its views in 26 minutes on 8 threads, and its whole
+``signoff`` run passes with the figures of runs 19 and 25
+(``runs/excerpts/run26_pcs_lane_signoff.txt``, 29 checks).
+
+Scan hops in func mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 25's func-mode setup miss (-462.7 ps into ``u_lane5/scan_in[1]``) and
+hold miss (-41.4 ps out of ``u_lane5/scan_out[1]``) are scan hops timed as
+functional paths. The kit's scan flops carry an SI setup and hold arc with no
+``when`` condition beside the two conditioned on SE, so ``scan_en`` at 0 does
+not disable them, and the lane's functional view (written from the flow's
+constraints) times ``scan_in`` against ``core_clk``. The hops carry no data in
+func: every scan flop takes ``scan_en`` on SE, and a lane's scan pins reach
+only SI pins, lockup latches, the next lane's ``scan_in`` and the
+``scan_out`` ports. The new own check ``scripts/scan_hops.tcl`` reads that
+structure on each level's database (the lane's ``scan_in`` side in the lane,
+the top's side of each lane ``scan_out`` at the top). It passes on the lane
+(8 hops, 8 loads) and fails on two edited lane databases
+(``runs/probes/scan_hops_bad_input.tcl``): ``scan_in[0]`` also driving a D
+pin, and the first flop of chain 0 taking SE from a data net.
+
+The constraint took three tries, each read with an early ``signoff`` run on
+run 26's placed top (``--early build/pcs_top/4_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func-mode constraint on the hops
+     - early ``signoff`` result
+   * - ``set_false_path -through`` the lanes' ``scan_in`` and ``scan_out``
+     - constrained fails: ``scan_out[4]`` (fed straight from a lane) loses
+       its bound, and the rx_clk to core_clk hops out of the lanes have no
+       crossing bound, which a false path does not give
+   * - the flow's ``set_max_delay 970 -ignore_clock_latency`` and
+       ``set_false_path -hold`` with ``-through`` the scan pins
+     - exceptions fails: 2 of 18 exceptions match no path (as in run 10)
+   * - the same bound and hold cut ``-to`` the lanes' ``scan_in`` pins, and
+       ``-to`` the SI pins behind the lanes' ``scan_out`` (found through
+       buffers and inverters in the SDC)
+     - sdc, constrained and exceptions pass; the two hold cuts inside one
+       clock are listed as needing the project's proof, which
+       ``scan_hops.tcl`` is
+
+The last form is commit ``79ceb1e``; its flow branch times the same paths as
+before (63 SI pins behind 64 lane ``scan_out`` pins on the placed top, the
+other ends at ``scan_out[4]``). Run 26's floorplan, placement, tree and the
+setup repair of its global route read the SDC of ``3fe59cb``, whose flow
+branch has the ``-through`` form; its hold repair at global route, detailed
+route, ECO and finish read ``79ceb1e``'s. Since the stage hashes cover the
+SDC, a later ``make`` in this build folder would start the top again from its
+floorplan.
+
+The top through global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesis, floorplan, placement and tree repeat run 25 (after the
+tree setup +13.5 ps, hold +15.2 / +8.7 ps at SS / FF), in 25 minutes from
+floorplan to tree on this machine. Global route is now two sessions: the
+setup repair (``grt_top.tcl``), then the hold repair on the saved global
+route (``grt_hold.tcl``), as tried on run 25's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, run 26
+     - setup SS / FF, ps
+     - hold SS / FF, ps
+   * - before repair
+     - -410.5 / +232.3 (scan enable)
+     - +8.8 / -0.4
+   * - after the setup repair
+     - +11.1 / +233.8
+     - -50.2 / -49.6 (35 / 118 endpoints)
+   * - after the hold repair
+     - +9.9 / +233.8
+     - +4.5 / -1.5 (1 endpoint)
+
+The stage took 13 minutes, and detailed routing started with hold above its
+-10 ps limit.

@@ -1,18 +1,3 @@
-# SCAN HOPS
-# The top's func SDC cuts every path through a lane's scan_in and scan_out
-# pins. That is sound only while those pins carry nothing a functional
-# register reads with scan_en at 0. This script checks it on a level's
-# database by structure:
-#   pcs_lane: each scan_in port reaches, through buffers and inverters, only
-#             SI pins of scan flops and D pins of lockup latches;
-#   pcs_top:  each lane's scan_out pin reaches only SI pins, lockup latches,
-#             another lane's scan_in pin and the scan_out ports;
-#   both:     every SI pin so reached belongs to a flop whose SE pin is driven
-#             from the scan_en port through buffers only, so that scan_en at 0
-#             selects D.
-# A lane's internal cone behind its scan_in is checked at the lane, and the
-# top's view of the lane has no more than the pin.
-# Run: LEVEL=<level> BUILD_DIR=build/<level> [CHECK_DB=<odb>] openroad -exit scripts/scan_hops.tcl
 source flow/scripts/common.tcl
 source flow/scripts/scan.tcl
 
@@ -69,7 +54,11 @@ proc hop_sinks {net} {
   return $sinks
 }
 
-# The hops of the level: name and net.
+# HOPS
+# The top's func SDC cuts every path through a lane's scan pins, which holds
+# only while they reach nothing but scan inputs that scan_en at 0 deselects.
+# The lane's side of each scan_in is checked in the lane, and the top's side
+# of each scan_out at the top.
 set hops {}
 if {$level eq "pcs_lane"} {
   foreach bterm [$block getBTerms] {

@@ -1,10 +1,6 @@
-# Bad inputs for scripts/scan_hops.tcl, which must fail on each.
-# Writes an edited copy of a lane database, MUTATION one of:
-#   functional_load  scan_in[0] also drives a functional pin
-#   loose_enable     the first flop of chain 0 takes SE off scan_en
 # Run: LEVEL=pcs_lane BUILD_DIR=build/pcs_lane SOURCE_DB=build/pcs_lane/4_place.odb \
-#      MUTATION=<name> OUT_DIR=<dir> openroad -exit runs/probes/scan_hops_bad_input.tcl
-# then scripts/scan_hops.tcl with CHECK_DB=<dir>/<name>.odb.
+#      MUTATION=functional_load|loose_enable OUT_DIR=<dir> openroad -exit runs/probes/scan_hops_bad_input.tcl
+# then scripts/scan_hops.tcl with CHECK_DB=<dir>/<mutation>.odb, which must fail.
 source flow/scripts/common.tcl
 source flow/scripts/scan.tcl
 read_physical

@@ -156,8 +156,8 @@ figure.
 design, bench, coverage and mutant checks of `signoff` at both levels, the
 model's tests, the clock controller bench, the port bench, the capture check
 through both levels' controllers, a four-state reset check, the lane flow
-through placement with its floorplan check, `signoff --early` at both levels
-and the scan shift simulation. It ends with a line `N passed, N failed`.
+through placement with its floorplan check and the scan hop check, `signoff
+--early` at both levels and the scan shift simulation. It ends with a line `N passed, N failed`.
 
 | command | what it does |
 |---|---|

@@ -656,3 +656,157 @@ route (``grt_hold.tcl``), as tried on run 25's database:
 
 The stage took 13 minutes, and detailed routing started with hold above its
 -10 ps limit.
+
+Detailed route, hold ECO and finish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the hold buffers of global route in place, detailed routing no longer
+repeats runs 23 and 25: 14,916 markers after the first pass, then 2,962,
+2,255, 41, 5, 5 and 0, in 51 minutes on 8 threads. The routed database,
+extracted, reads hold at the fast corner below the global route's figure, on
+the PHY data pins into the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 26, SS / TT / FF, ps
+     - setup
+     - hold
+   * - global route, repaired (estimate)
+     - +9.9 / - / +233.8
+     - +4.5 / - / -1.5
+   * - routed, extracted, before the ECO
+     - +27.5 / +180.1 / +239.2
+     - +23.5 / -9.0 / -26.4 (0 / 18 / 235 endpoints)
+   * - after the ECO and finish (extracted again)
+     - +27.4 / +166.3 / +228.9
+     - +23.5 / +14.8 / +3.2
+
+The ECO (``eco_top.tcl``) put in 784 hold buffers (593, 160 and 31 in the
+resizer's three rounds; the worst miss sat on a ``u_lane*/phy_data`` pin
+until the 581st), moved 794 cells, took the wires off 794 nets and
+routed them again: 902, 160, 156, 5 and 0 markers, with no DRT-1231 this
+time, in 30 minutes and 29 GB. The resizer's own estimate reached its 10 ps
+margin; extracted again after routing, FF keeps +3.2 ps. Finish and the GDS
+took five minutes.
+
+Static drop at the top, read on run 26's placed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 25's drop of 7.04% (VDD) and 7.00% (VSS) against the top's 2.2% was
+read again with OpenROAD's drop analysis on run 26's placed top
+(``runs/probes/ir_top_psm.tcl``), with the sign-off check's model as its
+documentation gives it (the kit's resistances, M8 and M9 taken as M7, the
+feed points of ``signoff/pcs_top.sources.toml``). The loads are assumed:
+each lane at its own sign-off power (8.3765 mW), the top's cells at 27.07 mW
+spread by area (whole-block full load less eight lanes), and each staging
+buffer at 7.68 mW. That last figure is the register file's own Liberty power
+(1.345 pJ for each edge of ``rclk`` and ``wclk`` on ``core_clk``, 5.5 mW,
+and 0.13 mW of leakage) with the specification's 2 mW added, as the check
+adds ``macro_mw`` to Liberty. At that load the probe gives 7.05% / 7.04% at
+the same two register files as ``signoff``; at 2 mW a buffer it gives
+3.80% / 5.42%, so the grid missed even at the specification's figure. All
+figures here rest on the register files' typical-only model and are
+estimates.
+
+Each layer's share is what the drop loses when that layer and those above it
+are made nearly ideal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD at ``u_port1.u_buffer_low``, mV
+     - VSS at ``u_port0.u_buffer_high``, mV
+   * - M9
+     - 21.9
+     - 23.5
+   * - M8
+     - 8.0
+     - 8.3
+   * - M7
+     - 5.3
+     - 5.6
+   * - V6
+     - 2.2
+     - 2.4
+   * - M6
+     - 4.1
+     - 1.4
+   * - V5 to M4
+     - 2.1
+     - 2.0
+
+Each bump fed one 1.6 um M9 strap 4 to 6 um from the nearest M8 crossing,
+and half of the M9 straps had no bump at all. No M7 VDD strap crossed
+``u_port1.u_buffer_low``, so its current ran sideways on M6 to the straps
+either side. The lanes' M6 pins took only about 2.4 mV.
+
+Variants of the grid, each built with ``pdngen`` on a copy of the placed
+top, cut back at the lanes' pins and fed from new feed points
+(``runs/probes/ir_top_variant.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD, VSS drop
+     - M7 tracks under supply straps
+   * - run 26
+     - 7.05%, 7.04%
+     - 12.0%
+   * - M8 and M9 pairs straddling the bump rows and columns, 25 um pitch
+     - 5.01%, 5.04%
+     - 12.0%
+   * - the same, 12.5 um pitch
+     - 4.04%, 4.09%
+     - 12.0%
+   * - 2.0 um straps 1.0 um apart on 6.25 um
+     - 2.66%, 2.61%
+     - 12.0%
+   * - and M7 pairs on a fifth of the lane pitch, a VDD strap over each west
+       buffer's middle
+     - 2.25%, 2.34%
+     - 12.9%
+   * - and two more M7 pairs in each buffer, M6 at 2.7 um over the buffers
+     - 1.76%, 1.83%
+     - 15.4%
+
+The last grid is commit ``477243f`` with its feed points in ``9a5e065``
+(run 27). Its drop at the specification's 2 mW a buffer is 1.02% / 1.11%.
+The same probe on run 27's own placed top, built by ``pdn.tcl``, gives 1.76%
+(11.1 mV, ``u_port1.u_buffer_low``) and 1.83% (11.5 mV,
+``u_port2.u_buffer_high``); what is left is mostly M9 (6.3 mV) and M8
+(1.9 mV). Straps of 2.0 um keep 1.0 um between them, as the deck asks of
+wide M8 and M9 (M8.S.8, M9.S.8); run 26's 1.6 um straps kept 0.4 um.
+
+core_clk skew, read on run 26's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree.tcl`` was run flat on run 26's tree (placement
+parasitics with the flow's clock wire layer) and the lane's final netlist:
+skew 123.3 ps with OCV and CRPR (nominal 82.4 ps), latest
+``u_port3.u_merge.wait_count_q[5]`` at 450.8 ps, earliest a register of
+``u_lane7``'s read side, insertion 473.3 ps. It splits into 59.5 ps of
+arrival difference, 22.9 ps between late and early arrival at one sink
+with no derate (slew), and 40.9 ps of derate, since the lanes' branch and
+the top's share nothing after the clock port and so get no common-path
+credit.
+
+- The 20 latest top sinks are the ``wait_count`` registers of the merge in
+  ports 3 and 0 (439 to 451 ps), on five leaves whose input wires are 17 to
+  23 ps long: those registers were placed next to the port's clock pin, far
+  from their port's branch. Only 32 top sinks are later than 430 ps.
+- The lanes' registers lie at 391 to 422 ps and the top's at 391 to 451 ps.
+  ``cts_lanes.tcl`` estimates a lane register as the pin's arrival plus
+  202.6 ps from the lane's finish report, which reads 186.7 ps in place:
+  29 ps too late, which happened to leave the lanes near the best offset.
+
+A trial on a copy of run 26's placement (no repair after the tree) with a
+shared trunk of two buffers ahead of the split, the five late leaves moved
+one level up, and the lanes centred on the top's range, gave 105.2 ps
+(111.4 ps with the lane padding it chose, which overshot by one 27 ps pad),
+insertion 456.5 ps. A lane offset about 11 ps later is estimated at 95 ps.
+These changes are not in the flow: the padding steps available (20 and
+27 ps) are coarser than the offset needed, and the late tail at
+``u_port3.u_records0`` remains.

@@ -122,13 +122,6 @@ modes = ["func"]
 reason = "the top's chain segments end on the lanes' scan inputs, which the lanes' views time on their own clocks; in func mode scan_en holds every lane flop on its functional input, so these pins are never read"
 
 [[crossing]]
-scheme = "other"
-from = ["u_lane*.scan_out*"]
-to = ["*"]
-modes = ["func"]
-reason = "a lane's scan outputs reach only scan inputs of the top's flops, lockup latches, the next lane's scan inputs and the scan_out ports (scripts/scan_hops.tcl); in func mode scan_en holds every flop on its functional input, so they are never read"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "domain resets assert asynchronously and are released through pcs_reset_sync, which is not scanned and keeps its structure in shift"

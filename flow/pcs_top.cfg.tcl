@@ -22,14 +22,19 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M6
 
 # POWER
-# M8 and M9 carry power alone; the bumps above feed M9 on a 50 um pitch.
+# M8 and M9 carry power alone; the bumps above feed M9 on a 50 um pitch, and
+# the two supplies' bumps together lie on a 25 um grid from the die's corner.
+# With 25 um straps the drop reached 7.0% (run 25), 70% of it on M8 and M9.
 set rail_pitch 0.54
 set m5_pitch 5.4
 set m6_pitch 5.4
 set macro_m5_pitch 1.35
-set m7_pitch 10.8
-set m8_pitch 25.0
-set m9_pitch 25.0
+set macro_m6_pitch 2.7                ;# over the staging buffers
+set m7_lane_pairs 5                   ;# M7 pairs on each lane pitch
+set m7_buffer_pairs {-2.66 6.64}      ;# more M7 pairs in each buffer, from its middle VDD strap
+set bump_grid 25.0
+set m8_pitch 6.25
+set m9_pitch 6.25
 
 # REPAIR AND CLOCK TREE
 # Repair keeps 15% of the slew limit in hand (a percentage, as the tool takes

@@ -31,6 +31,70 @@ foreach corner $corners {
   }
 }
 
+# SLEW
+# Loads over the slew limit on the extracted parasitics. A long net that the
+# placement estimate passed can miss it (run 26: 11 loads of one 53-load net
+# at FF, 331 ps against 320 ps).
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A net over the slew limit gets a buffer ahead of the half of its loads that
+# lie farthest from its driver, placed at their centre.
+proc split_slow_nets {pins} {
+  set block [ord::get_db_block]
+  set count 0
+  set names {}
+  foreach pin $pins {
+    set found [get_pins -quiet $pin]
+    stop_on [expr {[llength $found] != 1}] "slew miss at $pin, which names [llength $found] pins"
+    lappend names [get_full_name [get_nets -of_objects $found]]
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lassign $driver driver_x driver_y
+    set ranked [lsort -integer -index 3 [lmap load $loads {
+      lassign $load x y pin
+      list $x $y $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set centre [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
+    incr count
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $name \
+      -load_pins [get_pins [lmap load $far {lindex $load 2}]] -location $centre \
+      -buffer_name slew_split_$count -net_name slew_split_net_$count
+    puts "eco: $name split, [llength $far] of [llength $ranked] loads behind a buffer at $centre"
+  }
+}
+
+set slow_pins [slew_violators]
+puts "eco: [llength $slow_pins] loads over the slew limit"
+
 # Pins of each net and place of each instance, before the edit.
 proc snapshot {block} {
   set nets [dict create]
@@ -48,8 +112,8 @@ proc snapshot {block} {
   return [list $nets $insts]
 }
 
-if {$misses == 0} {
-  puts "eco: no hold miss below $hold_margin ps at any corner, routing kept"
+if {$misses == 0 && [llength $slow_pins] == 0} {
+  puts "eco: no hold miss below $hold_margin ps and no slew miss at any corner, routing kept"
   save_stage 6_route
   write_def $build_dir/6_route.def
 } else {
@@ -65,6 +129,7 @@ if {$misses == 0} {
   lassign [snapshot $block] nets_before insts_before
 
   global_route -start_incremental
+  split_slow_nets $slow_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -772,7 +772,7 @@ top, cut back at the lanes' pins and fed from new feed points
      - 1.76%, 1.83%
      - 15.4%
 
-The last grid is commit ``477243f`` with its feed points in ``9a5e065``
+The last grid is commit ``95964e2`` with its feed points in ``e560856``
 (run 27). Its drop at the specification's 2 mW a buffer is 1.02% / 1.11%.
 The same probe on run 27's own placed top, built by ``pdn.tcl``, gives 1.76%
 (11.1 mV, ``u_port1.u_buffer_low``) and 1.83% (11.5 mV,

@@ -345,38 +345,44 @@ Power grid
 ----------
 
 VDD and VSS arrive from bumps above the block on M9, each on a 50 um pitch,
-staggered. The top's M9 straps, 1.6 um wide, repeat every 25 um per net and
-are the block's supply pins (17 per net). M8 carries 1.6 um straps every 25 um
-per net, M7 0.544 um straps every 10.8 um, which land on the lanes' M6 supply
-pins. M5 and M6 straps repeat every 5.4 um in both levels, with M5 every
-1.35 um over the register files, and M1 and M2 carry the cell rails. In
-the channels, an M6 strap that meets a lane edge on a lane pin's track ends
-1.08 um from the lane, so that the pin can be reached. M8 and M9
-carry power only. The specification lists the grid by layer.
+staggered, so the bumps of both nets lie on a 25 um grid from the die's
+corner. M9 and M8 carry power only: pairs of 2.0 um straps, 1.0 um apart,
+every 6.25 um, placed so that a pair straddles every bump row and column.
+M7 pairs of 0.544 um straps repeat five times on each lane pitch (about
+10.2 um) and land on the lanes' M6 supply pins; one VDD strap runs over the
+middle of each west staging buffer, and each buffer has two more pairs. M5 and
+M6 straps repeat every 5.4 um in both levels, with M5 every 1.35 um and, at
+the top, M6 every 2.7 um over the register files, and M1 and M2 carry the
+cell rails. In the channels, an M6 strap that meets a lane edge on a lane
+pin's track ends 1.08 um from the lane, so that the pin can be reached. The
+specification lists the grid by layer.
 
 .. list-table::
    :header-rows: 1
 
    * - static IR drop at SS, 0.63 V
      - budget
-     - measured
+     - measured, estimates
    * - inside a lane
      - 0.8%, 5.0 mV
-     - 0.42%, 2.62 mV (run 19), an estimate
+     - 0.42%, 2.62 mV (runs 19 and 26)
    * - top, to the lanes' M6 pins
      - 2.2%, 13.9 mV
-     - not measured
+     - 7.04% VDD, 7.00% VSS on run 26's grid; 1.76% / 1.83% modelled on
+       the grid above (run 27, placed)
    * - in all, per rail
      - 3.0%, 18.9 mV
-     - not measured
+     - not yet within budget
 
 The drops add, because each lane is fed at its M6 straps from the top's grid.
-Register files are taken at 1 mW (32x46) and 2 mW (128x64). The lane draws
-8.38 mW at SS in the bench's workload run (run 19). This figure and the lane's
-drop rest on the register files' typical-only power model. The top's power
-has not been measured. The top's sign-off feeds its grid at the bumps, 27 VDD
-and 16 VSS points on the M9 straps (``signoff/pcs_top.sources.toml``, written
-by ``make bump-sources``).
+The requirements take the register files at 1 mW (32x46) and 2 mW (128x64);
+``signoff`` adds these figures to the kit's Liberty power of the files, which
+makes each 128x64 file about 7.7 mW at the workload, and the grid is designed
+to that. The lane draws 8.38 mW at SS in the workload run and the whole block
+155.2 mW (run 26), 128.5 mW of it in the register files. These figures and
+the drops rest on the register files' typical-only power model. The top's
+sign-off feeds its grid at the bumps, 27 VDD and 16 VSS points on the M9
+straps (``signoff/pcs_top.sources.toml``, written by ``make bump-sources``).
 
 Idle
 ----
@@ -400,9 +406,10 @@ root branches, so a branch wakes by itself on any of these:
   16 cycles after its release (``core_rst_n`` does the same for the port),
 - a lane of the port that leaves idle, for the port's branch.
 
-Idle standard-cell power of a lane is 14.3% of full load (0.462 of 3.244 mW,
-run 06), against 15%. The register files add 0.258 mW idle (estimate). The
-top's idle power has not been measured.
+Idle standard-cell power of a lane is 14.3% of full load (0.465 of 3.251 mW,
+run 26), and that of the whole block, the top with its eight lanes and loss
+of signal on every lane, 10.4% (5.497 of 53.078 mW, run 26), against 15%.
+The register files add 0.258 mW a lane idle. All are estimates.
 
 Hand-off views
 --------------
@@ -463,23 +470,14 @@ Points to note:
 Not checked
 -----------
 
-- The top is not signed off. Its last whole sign-off run (run 10) failed on
-  routing, DRC and LVS at the lanes' M6 edge pins, on slew and clock slew, on
-  hold in func and on both setup and hold in shift, on equivalence and the
-  RTL comparison, on two exceptions that match no path, and on power and drop,
-  which stopped. Run 20 has not been routed in detail.
-- No hold ECO has run on the top. Hold missed by up to 6.3 ps at FF in func
-  on the lanes' views, and by up to 19.2 ps in func and 58.0 ps in shift in
-  flat timing (run 10).
-- The core clock's skew across the hierarchy was 214.1 ps against 100 ps in
-  run 10. In run 20 the lane pins have a branch of their own, and after the
-  tree the lanes' registers sit about 13 ps after the top's mean (flow's
-  estimate at SS); the flat figure on the routed top is still to come.
-- The top's power, idle power and static IR drop were not measured. The lane
-  was measured alone.
-- The lane's timing views read hold at the top about 13 ps better than flat
-  timing does (6.3 against 19.2 ps at FF, run 10).
+- The top is not signed off. Its last whole sign-off run (run 26) passes 22
+  checks, timing in both modes at every corner among them, and fails on slew
+  at FF on one net (331 ps against 320 ps), on static IR drop and on a
+  crossing entry since removed. Run 27, with the denser grid and the ECO's
+  slew split, has not been signed off.
+- The core clock's skew across the hierarchy is 115.3 ps against 100 ps
+  (run 26, OCV and CRPR). Capture between top and lane registers relies on
+  the flat timing, which meets hold by 5.6 ps at FF.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.
-- The shift views of the lane have not yet been used in a sign-off run of the
-  top, which reads them through corners of its own for the shift mode.
+- The top's hand-off views have not been built from a routed top.

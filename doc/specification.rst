@@ -1116,17 +1116,20 @@ pins.
      - as the lane, and 1.35 um over the staging buffers
    * - M6
      - 0.288 um straps, 5.4 um per net, the supply pins
-     - as the lane, outside the lanes; a strap that meets a lane edge on a
-       lane pin's track (within 0.2 um) ends 1.08 um from the lane
+     - as the lane, outside the lanes, and 2.7 um over the staging buffers; a
+       strap that meets a lane edge on a lane pin's track (within 0.2 um)
+       ends 1.08 um from the lane
    * - M7
      -
-     - 0.544 um straps, 10.8 um per net, onto the lanes' M6
+     - 0.544 um straps, five pairs on each lane pitch (10.195 um), onto the
+       lanes' M6; a VDD strap over the middle of each west staging buffer
+       and two more pairs in each buffer
    * - M8
      -
-     - 1.6 um straps, 25 um per net
+     - 2.0 um straps 1.0 um apart, 6.25 um per net, a pair on every bump row
    * - M9
      -
-     - 1.6 um straps, 25 um per net, the supply pins
+     - as M8, a pair on every bump column, the supply pins
 
 The register files draw their current through M4 rails, so the dense M5
 straps over them cross those rails and join the M6 straps. With the lane's
@@ -1139,18 +1142,28 @@ lane's obstruction lies below it and an M7 strap often lies above the edge
 (run 22, record 10). In the top, each strap that faces a pin therefore ends
 where the channel's rows end, 1.08 um from the lane, without its vias there
 (11 straps and 18 vias over the 400 edge pins), and the grid check still
-finds every shape of both nets connected (``flow/scripts/pdn_lanes.tcl``). The M9 straps of
-each net repeat every 25 um, half the bump pitch, so that both columns of a
-staggered array can land on a strap of their net.
+finds every shape of both nets connected (``flow/scripts/pdn_lanes.tcl``).
+
+The bumps of both nets lie on a 25 um grid, and every M8 and M9 pair
+straddles one of its rows or columns, so each bump lands on a strap of its
+net where the two layers cross. With single 1.6 um straps every 25 um, M8
+and M9 took 70% of the top's drop (run 26, record 10). At a quarter of that
+pitch and 2.0 um wide (the widest the deck allows, with the 1.0 um spacing it
+asks of wide straps) they cover 64% of the two layers, which carry no
+signal. The M7 strap over each staging buffer keeps the files' current off
+M6, where it ran sideways to the nearest M7 strap; the buffers draw the most
+current per area in the block.
 
 Macros are taken at 1 mW (32x46) and 2 mW (128x64). The static IR drop of
 3.0% per rail is shared as 2.2% at the top and 0.8% inside a lane, because a
 lane's drop adds to the drop at its M6 straps in the top. At SS (0.63 V) that
-is 18.9 mV in all, 13.9 mV at the top and 5.0 mV in a lane. The lane drops
-0.70% (4.39 mV, run 06), an estimate because the register files' power comes
-from their typical-only view. The top's drop has not been measured (run 10),
-and the analysis feeds the top at its whole M9 straps, so the bump pitch
-itself is not analysed.
+is 18.9 mV in all, 13.9 mV at the top and 5.0 mV in a lane. The sign-off
+adds these figures to the register files' Liberty power, so a 128x64 file
+counts about 7.7 mW at the workload, and the grid is sized for that. The
+lane drops 0.42% (2.62 mV, runs 19 and 26). The top dropped 7.04% on the
+grid of run 26, and the grid above models at 1.76% (VDD) and 1.83% (VSS) on
+run 27's placement. All are estimates, because the register files' power
+comes from their typical-only view.
 
 Idle standard-cell power, with loss of signal on all lanes, is at most 15% of
 full load at SS, 100 C. Flops and clock buffers use LVT, other logic RVT where

@@ -311,6 +311,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; LVS and routing pass
      - 55,315 core, IR 7.04%
 
+   * - 26
+     - e397206
+     - pcs_lane
+     - whole ``signoff`` run
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS
+
+   * - 26
+     - 79ceb1e, cc0710c netlist
+     - pcs_top
+     - routed, hold ECO, GDS; whole ``signoff`` run and own scripts
+     - 48,099
+     - +27.4 (SS); flat func SS +27.4
+     - 0.0
+     - +3.0 (FF shift); flat +5.6 func FF, +3.0 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass; slew 331 ps at FF
+     - 55,315 core, IR 7.04%, skew 115.3 ps, SIGNOFF FAIL (22 passed)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),

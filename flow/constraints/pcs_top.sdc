@@ -187,8 +187,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the bound, run 25 timed the hops as functional paths through the lanes'
 # views: setup -462.7 ps into u_lane5/scan_in[1], hold -41.4 ps out of
 # u_lane5/scan_out[1], at SS. In the flow scan_clk keeps its full checks, so
-# shift hold is still repaired.
-if {$sdc_mode ne "shift"} {
+# shift hold is still repaired. Until the chains are stitched after
+# synthesis, the lanes' scan pins are tied off or drive nothing.
+if {$sdc_mode ne "shift" && $stitched} {
   set lane_clocks [get_clocks {core_clk ring_clk rx_clk*}]
   set_max_delay 970 -ignore_clock_latency -from $lane_clocks -to [get_pins u_lane*/scan_in*]
   set_false_path -hold -from $lane_clocks -to [get_pins u_lane*/scan_in*]
@@ -197,7 +198,11 @@ if {$sdc_mode ne "shift"} {
   while {[llength $hop_pins]} {
     set pin [lindex $hop_pins 0]
     set hop_pins [lrange $hop_pins 1 end]
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[string match {[BI][UN][FV]*} [get_property $cell ref_name]]} {
         lappend hop_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
@@ -206,6 +211,8 @@ if {$sdc_mode ne "shift"} {
       }
     }
   }
-  set_max_delay 970 -ignore_clock_latency -from $lane_clocks -to $hop_ends
-  set_false_path -hold -from $lane_clocks -to $hop_ends
+  if {[llength $hop_ends]} {
+    set_max_delay 970 -ignore_clock_latency -from $lane_clocks -to $hop_ends
+    set_false_path -hold -from $lane_clocks -to $hop_ends
+  }
 }

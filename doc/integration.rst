@@ -463,9 +463,10 @@ Points to note:
   installation's ``sdc.tcl`` for the mean clock arrival of the port budgets,
   so the hand-off SDC is the one the timer wrote after reading them on the
   final database, with those budgets as numbers.
-- The lane's views come from run 19 (``make handoff-level LEVEL=pcs_lane``
-  was run on it). The top's views come only from a routed top, and run 20 has
-  not reached GDS.
+- ``make handoff`` was run on run 26's final databases of both levels and
+  wrote all 14 views of each into ``build/handoff``; the Liberty views carry
+  the estimate note. Run 26's top is not signed off (see below), so its
+  views are for trial integration only.
 
 Not checked
 -----------
@@ -480,4 +481,3 @@ Not checked
   the flat timing, which meets hold by 5.6 ps at FF.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.
-- The top's hand-off views have not been built from a routed top.

@@ -100,7 +100,8 @@ size.
   to the tree, 13 for global route, 51 for detailed routing, 30 for the hold
   ECO and 5 for the GDS, then 45 minutes of `signoff` and 40 of own scripts:
   about four and a half hours in all. Release 1.0 is not declared.
-- The top's hand-off views have not been built from a routed top.
+- `make handoff` builds every view of both levels from run 26's final
+  databases; the top's views rest on a top that is not signed off.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25
   (no register holds it), a register file read enable stuck on, an idle gate
   release count and a ring reset synchronizer released one edge early, all

@@ -876,3 +876,9 @@ pass except the core clock's skew:
   power 10.4% (5.497 of 53.078 mW), lane alone 14.3%;
 - ``scan_hops.tcl`` on both final databases: 8 lane hops and 64 top hops,
   each reaching only scan inputs.
+
+``make scan-final`` on run 26's final netlists shifts every chain: the lane
+alone (528 shift cycles) and the top through all eight lanes, 8 chains of
+3,378 to 3,387 flops with 8 or 9 lockup latches each (6,838 shift cycles on
+each chain's scan cone). ``make handoff`` built all views of both levels from
+run 26.

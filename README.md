@@ -76,7 +76,7 @@ name their run; runs 26 and 27 are on the RTL of commit `cc0710c` (top) and
 | whole block idle standard-cell power | <= 15% of full load | 10.4% (5.497 of 53.078 mW), estimate | `scripts/idle_power.tcl`, run 26 |
 | SLVT share | <= 28% | 3.3% with the lanes | `scripts/slvt_share.tcl`, run 26 |
 | scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 26 |
-| top scan chains | every chain shifts | pass, 8 chains of 3,114 to 3,123 flops | `scripts/scan_shift.py --level pcs_top`, run 10 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 26 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock

@@ -882,3 +882,37 @@ alone (528 shift cycles) and the top through all eight lanes, 8 chains of
 3,378 to 3,387 flops with 8 or 9 lockup latches each (6,838 shift cycles on
 each chain's scan cone). ``make handoff`` built all views of both levels from
 run 26.
+
+Run 27
+------
+
+Run 27 is the top with the denser grid (``95964e2``, feed points
+``e560856``) and the ECO's slew split (``210f6a8``), built in a second build
+folder on run 26's lane views and synthesized netlist, with the flow files of
+``b8d4317`` (the same as ``210f6a8``'s). The SDC of ``8fcb8ab`` came later and
+differs only where the chains are not yet stitched.
+
+- Placement and the tree repeat run 26 exactly (after the tree setup +13.5 ps,
+  hold +15.2 / +8.7 ps at SS / FF). The grid did not change the placement.
+- Global route has no overflow. M7 offers 506,620 tracks' worth of resource
+  against 524,128 in run 26 (3.3% less) and carries 0.7% of the demand.
+  Before repair setup is -411.7 ps on the scan enable, as in run 26
+  (-410.5 ps); after the setup repair hold is -72.2 / -70.3 ps, and the
+  hold repair leaves setup +2.0 ps and hold +6.2 / -0.2 ps (run 26: +9.9 ps,
+  +4.5 / -1.5 ps).
+- Detailed routing converges as in run 26: 15,008, 2,946, 2,177, 58, 6, 6
+  and 0 markers.
+- The routed database reads hold -13.6 ps at FF on 130 endpoints, and slew
+  over the limit on 24 loads, all of ``net4588`` again. The ECO split that
+  net (27 of 53 loads behind a buffer) and put in 196 hold buffers, reaching
+  its 10 ps margin.
+- The ECO's routing did not converge: 1,324, 638, 626 and then 465 markers
+  from the fourth pass to the 64th, each later pass taking no time (199 on
+  M2, 120 on M4, 100 on M3; shorts and spacing, 78 of them against the
+  supply rails), spread over the band above the lanes and the lanes' south
+  edge rather than at the new straps. The stage stopped, as it should, on
+  "465 router violations remain after the ECO".
+
+``eco_top.tcl`` now takes the signal nets named in the markers that remain,
+destroys their wires and routes again, up to six rounds (``5bfae34``). Run
+27's ECO was started again with it on the same routed database.

@@ -37,10 +37,12 @@ name their run; runs 26 and 27 are on the RTL of commit `cc0710c` (top) and
   nothing and has been removed. The own scripts pass except the core
   clock's skew across the hierarchy, 115.3 ps against 100 ps
   (`runs/excerpts/run26_pcs_top_own.txt`).
-- For run 27 the top's power grid is denser (commit `95964e2`, modelled at
-  1.76% / 1.83% on its placed top) and the hold ECO splits any net over the
-  slew limit (commit `210f6a8`). Run 27 is recorded in runs/10 as far as it
-  has gone.
+- Run 27 has a denser power grid (commit `95964e2`, modelled at 1.76% /
+  1.83% on its placed top) and a hold ECO that splits any net over the slew
+  limit (commit `210f6a8`). It routes like run 26 (no overflow, 0 markers
+  after detailed routing), but its ECO's routing stopped at 465 markers; the
+  ECO now reroutes the nets named in remaining markers (commit `5bfae34`),
+  and run 27 has no GDS or sign-off yet (runs/10).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -90,7 +92,8 @@ size.
   models at 1.76% / 1.83% (runs/10); its routed figure from `signoff` is to
   come.
 - Slew at FF on one staging buffer read select (run 26). The hold ECO now
-  splits nets over the limit (commit `210f6a8`), first used in run 27.
+  splits nets over the limit (commit `210f6a8`); in run 27 it split that
+  net, but the ECO's routing then stopped at 465 markers.
 - core_clk skew across the hierarchy, 115.3 ps against 100 ps (run 26). The
   lanes' branch and the top's share nothing after the clock port, so derate
   counts in full on both; a trial with a shared trunk and the late leaves

@@ -916,3 +916,9 @@ differs only where the chains are not yet stitched.
 ``eco_top.tcl`` now takes the signal nets named in the markers that remain,
 destroys their wires and routes again, up to six rounds (``5bfae34``). Run
 27's ECO was started again with it on the same routed database.
+
+Run 27's ECO started again with ``5bfae34`` repeated the same slew split
+and hold repair; its routing then stopped on DRT-1231 at
+``u_port2.u_records1.payload_n_q[41]/SE`` (as in run 24), whose net lost its
+wires, and the routing started again. It had not ended when this record was
+written.

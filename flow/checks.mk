@@ -42,7 +42,9 @@ own-hops:
 # Every level from its RTL to GDS, then the signoff command on both levels and
 # the project's own scripts. Each step runs even when an earlier one fails, so
 # that one pass gives the whole picture, and the target fails if any step did.
-SIGNOFF_STEPS := signoff-lane signoff-top own-checks scan-final xcheck
+# SIGNOFF_ARGS=--record writes a passing run's figures to runs/signoff.csv.
+SIGNOFF_STEPS := signoff-lane signoff-top own-checks scan-final xcheck handoff
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-build signoff-lane signoff-top scan-final
 
@@ -64,11 +66,11 @@ signoff-build:
 # signoff exits 0 on OPEN (every failure listed as pending), so the verdict
 # line decides here: only SIGNOFF PASS passes.
 signoff-lane:
-	signoff run signoff/pcs_lane.toml --out $(LANE_OUT) | tee $(BUILD_ROOT)/signoff_pcs_lane.log
+	signoff run signoff/pcs_lane.toml $(SIGNOFF_ARGS) --out $(LANE_OUT) | tee $(BUILD_ROOT)/signoff_pcs_lane.log
 	tail -n 1 $(BUILD_ROOT)/signoff_pcs_lane.log | grep -q "^SIGNOFF PASS"
 
 signoff-top:
-	signoff run signoff/pcs_top.toml --out $(TOP_OUT) | tee $(BUILD_ROOT)/signoff_pcs_top.log
+	signoff run signoff/pcs_top.toml $(SIGNOFF_ARGS) --out $(TOP_OUT) | tee $(BUILD_ROOT)/signoff_pcs_top.log
 	tail -n 1 $(BUILD_ROOT)/signoff_pcs_top.log | grep -q "^SIGNOFF PASS"
 
 # The chains of the final netlists, lane alone and the top through all lanes.

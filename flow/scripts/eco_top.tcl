@@ -14,16 +14,27 @@ proc repair_timing {args} {
     [expr {$keys(-max_buffer_percent) / 100.0}] 10000 -1 0 [info exists flags(-verbose)]
 }
 
-# The ECO's routing stopped in its third pass on DRT-1231 at the same scan
-# enable pin three times (run 24). The net of the pin named in that error
-# loses its wires too, and the routing starts again. Run 27's ECO routing
-# ended its 64 passes with 465 markers, unchanged from the fifth pass on, so
-# the signal nets named in the remaining markers lose their wires and are
-# routed again in the same way.
+# Incremental routing of the ECO did not converge at the top. Run 24 stopped
+# three times on DRT-1231 at one scan enable pin. Runs 27 and 28 met DRT-1231
+# at u_port2.u_records1.payload_n_q[41]/SE in the first pass; run 27 then
+# stood at 465 markers from its fifth pass to its 64th, and run 28 went from
+# 465 to 1,347. The same placement routed from its guides reached no marker
+# (run 28's route stage), so every signal net here loses its wires and is
+# routed again from the guides, which the ECO's incremental global route has
+# brought up to date. Should DRT-1231 or markers remain, the nets named lose
+# their wires once more and the routing repeats, up to six rounds.
 rename detailed_route ::drt_detailed_route
 proc detailed_route {args} {
   set block [ord::get_db_block]
   set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_top: wires of all $destroyed routed signal nets destroyed, routing from the guides"
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
     file delete -force $report
     utl::teeStringBegin

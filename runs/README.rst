@@ -335,6 +335,18 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass; slew 331 ps at FF
      - 55,315 core, IR 7.04%, skew 115.3 ps, SIGNOFF FAIL (22 passed)
 
+   * - 27
+     - 210f6a8, cc0710c netlist
+     - pcs_top
+     - denser grid; routed, hold ECO stopped in its routing
+     - -
+     - +2.0 (global route)
+     - 0.0
+     - +6.2 SS / -0.2 FF (global route)
+     - 0
+     - 0 router markers after routing; 465 after the ECO's routing
+     - 55,315 core, IR 1.76% / 1.83% modelled (placed)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),

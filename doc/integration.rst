@@ -8,10 +8,10 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The block is not signed off. The lane passes its whole sign-off run (run 19).
-The top was routed once with its lanes off the M6 pitch and on older RTL
-(run 10). Run 20, with the lanes on the pitch and this round's RTL, has not yet
-reached GDS. What this leaves open is listed at the end.
+The block is not signed off. The lane passes its whole sign-off run, and
+the top passes every check of ``signoff`` on run 28, the first build of
+both levels from an empty build folder. The core clock's skew across the
+hierarchy misses its limit. What this leaves open is listed at the end.
 
 Outline and layers
 ------------------
@@ -104,28 +104,29 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 10
+Insertion and skew at SS, flat across both levels on run 28
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - insertion, nominal and 5% OCV
-     - skew, nominal and 5% OCV, with CRPR
+     - insertion, without and with 5% OCV
+     - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 563.7 and 591.8 ps
-     - 175.4 and 214.1 ps
+     - 421.5 and 442.6 ps
+     - 97.2 and 118.3 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
-     - 230.6 and 242.1 ps
-     - 43.6 and 51.5 ps
+     - 229.7 and 241.2 ps
+     - 41.6 and 61.6 ps
      - 350 ps, skew 80 ps
 
-Nominal ``core_clk`` reaches the top's registers at 400.3 to 461.4 ps (mean
-414.7 ps) and the lanes' clock controllers at 258.0 to 345.6 ps. The core
-clock misses its skew limit, so these figures are not final.
+The skew without derate still takes the early side at the low end of the
+Liberty pin capacitance ranges. The lanes' and the top's registers share
+only the clock port, so derate and that range count in full on both paths.
+The core clock misses its skew limit, so these figures are not final.
 
 Resets
 ------
@@ -368,18 +369,17 @@ specification lists the grid by layer.
      - 0.42%, 2.62 mV (runs 19 and 26)
    * - top, to the lanes' M6 pins
      - 2.2%, 13.9 mV
-     - 7.04% VDD, 7.00% VSS on run 26's grid; 1.76% / 1.83% modelled on
-       the grid above (run 27, placed)
+     - 1.82% VDD, 1.83% VSS, 11.5 mV (run 28)
    * - in all, per rail
      - 3.0%, 18.9 mV
-     - not yet within budget
+     - 2.25%, 14.1 mV
 
 The drops add, because each lane is fed at its M6 straps from the top's grid.
 The requirements take the register files at 1 mW (32x46) and 2 mW (128x64);
 ``signoff`` adds these figures to the kit's Liberty power of the files, which
 makes each 128x64 file about 7.7 mW at the workload, and the grid is designed
 to that. The lane draws 8.38 mW at SS in the workload run and the whole block
-155.2 mW (run 26), 128.5 mW of it in the register files. These figures and
+155.2 mW (run 28). These figures and
 the drops rest on the register files' typical-only power model. The top's
 sign-off feeds its grid at the bumps, 27 VDD and 16 VSS points on the M9
 straps (``signoff/pcs_top.sources.toml``, written by ``make bump-sources``).
@@ -407,8 +407,8 @@ root branches, so a branch wakes by itself on any of these:
 - a lane of the port that leaves idle, for the port's branch.
 
 Idle standard-cell power of a lane is 14.3% of full load (0.465 of 3.251 mW,
-run 26), and that of the whole block, the top with its eight lanes and loss
-of signal on every lane, 10.4% (5.497 of 53.078 mW, run 26), against 15%.
+run 28), and that of the whole block, the top with its eight lanes and loss
+of signal on every lane, 10.4% (5.504 of 53.082 mW, run 28), against 15%.
 The register files add 0.258 mW a lane idle. All are estimates.
 
 Hand-off views
@@ -463,21 +463,19 @@ Points to note:
   installation's ``sdc.tcl`` for the mean clock arrival of the port budgets,
   so the hand-off SDC is the one the timer wrote after reading them on the
   final database, with those budgets as numbers.
-- ``make handoff`` was run on run 26's final databases of both levels and
-  wrote all 14 views of each into ``build/handoff``; the Liberty views carry
-  the estimate note. Run 26's top is not signed off (see below), so its
+- ``make signoff`` builds these views as its last step. In run 28 it wrote
+  all 14 views of each level into ``build/handoff``, and the Liberty views
+  carry the estimate note. The top is not signed off (see below), so its
   views are for trial integration only.
 
 Not checked
 -----------
 
-- The top is not signed off. Its last whole sign-off run (run 26) passes 22
-  checks, timing in both modes at every corner among them, and fails on slew
-  at FF on one net (331 ps against 320 ps), on static IR drop and on a
-  crossing entry since removed. Run 27, with the denser grid and the ECO's
-  slew split, has not been signed off.
-- The core clock's skew across the hierarchy is 115.3 ps against 100 ps
-  (run 26, OCV and CRPR). Capture between top and lane registers relies on
-  the flat timing, which meets hold by 5.6 ps at FF.
+- The top is not signed off. On run 28 every ``signoff`` check passes and
+  flat timing meets setup and hold in both modes, worst hold +9.3 ps func
+  FF and +5.4 ps shift FF.
+- The core clock's skew across the hierarchy is 118.3 ps against 100 ps
+  (run 28, OCV and CRPR). Capture between top and lane registers relies on
+  the flat timing.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

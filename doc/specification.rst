@@ -1161,8 +1161,9 @@ is 18.9 mV in all, 13.9 mV at the top and 5.0 mV in a lane. The sign-off
 adds these figures to the register files' Liberty power, so a 128x64 file
 counts about 7.7 mW at the workload, and the grid is sized for that. The
 lane drops 0.42% (2.62 mV, runs 19 and 26). The top dropped 7.04% on the
-grid of run 26, and the grid above models at 1.76% (VDD) and 1.83% (VSS) on
-run 27's placement. All are estimates, because the register files' power
+grid of run 26, and the grid above drops 1.82% (VDD) and 1.83% (VSS) on
+the routed top of run 28 (1.76% and 1.83% modelled on run 27's placement).
+All are estimates, because the register files' power
 comes from their typical-only view.
 
 Idle standard-cell power, with loss of signal on all lanes, is at most 15% of

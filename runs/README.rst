@@ -347,6 +347,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers after routing; 465 after the ECO's routing
      - 55,315 core, IR 1.76% / 1.83% modelled (placed)
 
+   * - 28
+     - 9226a5d
+     - pcs_lane
+     - ``make signoff`` from an empty ``build/``; whole ``signoff`` run
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS
+
+   * - 28
+     - 9226a5d, ECO of 61a0f54
+     - pcs_top
+     - ``make signoff`` from an empty ``build/``; routed, ECO routed from guides, GDS; whole ``signoff`` run and own scripts
+     - 48,099
+     - +9.3 (SS); flat func SS +9.3
+     - 0.0
+     - +5.4 (FF shift); flat +9.3 func FF, +5.4 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass; slew 312 ps
+     - 55,315 core, IR 1.83%, skew 118.3 ps, 26 checks passed
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -358,5 +382,6 @@ flow's constraints), ``07_rtl_freeze.rst`` (RTL freeze and the lane outline),
 top's tree and global route), ``09_top_routing.rst`` (lane pins off the M6
 pitch, the first whole top sign-off, the hold ECO stage), ``10_closure.rst``
 (third-review faults, the lane's ECO margin and rebuild, the top's lane
-branch and scan clock, pin access at the lanes' edges). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+branch and scan clock, pin access at the lanes' edges, the first build from
+an empty folder and the core clock's skew across both levels). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

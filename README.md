@@ -12,73 +12,75 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 26" width="480">
+<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 28" width="480">
 
-The picture is the routed top of run 26 (429.4 by 133.9 um die): the eight
+The picture is the routed top of run 28 (429.4 by 133.9 um die): the eight
 lanes in a row along the south edge, the four ports' staging buffers upright
 above them, the switch ports along the north edge and the ring master at the
 west end.
 
 ## Status
 
-**Not signed off.** The lane is signed off; the top is not. Figures below
-name their run; runs 26 and 27 are on the RTL of commit `cc0710c` (top) and
-`3f73a7d` (lane), which has not changed since.
+**Not signed off.** The lane is signed off. Every `signoff` check of the
+top passes on run 28, and the core clock's skew across the hierarchy
+misses its limit in the own scripts. Figures below come from run 28, the
+first `make signoff` from a clean clone with an empty `build/` (commit
+`9226a5d`, resumed at `61a0f54`, see runs/10), unless a row names another
+run. The RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
 
-- Lane: run 26 (commit `e397206`, rebuilt from an empty `build/`) gives
-  **SIGNOFF PASS**, 29 checks, with the figures of runs 19 and 25
-  (`runs/excerpts/run26_pcs_lane_signoff.txt`).
-- Top: run 26 (flow of commit `79ceb1e`) routed with no marker, took its
-  hold ECO and went to GDS. Its whole `signoff` run passes 22 checks, among
-  them slack in both modes at every corner, drc, lvs, routing, clocks,
-  exceptions, equiv, rtl and power (`runs/excerpts/run26_pcs_top_signoff.txt`).
-  It fails on slew at FF on one net of 53 loads (331 ps against 320 ps), on
-  static IR drop (7.04% against 2.2%) and on a crossing entry that matched
-  nothing and has been removed. The own scripts pass except the core
-  clock's skew across the hierarchy, 115.3 ps against 100 ps
-  (`runs/excerpts/run26_pcs_top_own.txt`).
-- Run 27 has a denser power grid (commit `95964e2`, modelled at 1.76% /
-  1.83% on its placed top) and a hold ECO that splits any net over the slew
-  limit (commit `210f6a8`). It routes like run 26 (no overflow, 0 markers
-  after detailed routing), but its ECO's routing stopped at 465 markers; the
-  ECO now reroutes the nets named in remaining markers (commit `5bfae34`),
-  and run 27 has no GDS or sign-off yet (runs/10).
+- Lane: **SIGNOFF PASS**, 27 checks (`runs/excerpts/run28_pcs_lane_signoff.txt`),
+  with the figures of run 26.
+- Top: routed with no marker after its hold ECO (every net routed again from
+  its guides, commit `61a0f54`) and streamed to GDS. Its `signoff` run in
+  `make signoff` passed 26 checks, slack in both modes at every corner,
+  drc, lvs, routing, clocks, electrical (worst slew 312 ps) and ir (1.82% /
+  1.83%) among them, and failed only on three pending rows under which
+  nothing failed any more (`runs/excerpts/run28_pcs_top_signoff.txt`).
+  The same run repeated by hand on the same databases with those rows
+  removed ends in **SIGNOFF PASS**, 29 checks, the record among them
+  (`runs/excerpts/run28_pcs_top_signoff_rerun.txt`).
+- Own scripts: all pass except the core clock's skew across the hierarchy,
+  118.3 ps against 100 ps (`runs/excerpts/run28_pcs_top_own.txt`).
+- The whole `make signoff` therefore still fails. Release 1.0 is not
+  declared.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane function, 10 bench runs | pass | pass | `signoff` bench, run 26 |
-| top function, 25 bench items | pass | pass | `signoff` bench, run 26 |
+| lane function, 10 bench runs | pass | pass | `signoff` bench, run 28 |
+| top function, 25 bench items | pass | pass | `signoff` bench, run 28 |
 | port bench: T1 skew and T3 queue cases, burst patterns | pass | pass, 16 cases fail on the RTL before `961eb69` | `scripts/port_check.sh` |
 | capture through both levels' clock controllers | two pulses at each of 26 roots | pass, 12 captures | `scripts/capture_check.sh` |
-| `bench_line_rate_pct` | 100 | 100 | `signoff` figures, run 26 |
-| `bench_drain_words_per_cycle` | 1.0 | 1 | `signoff` figures, run 26 |
-| lane mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 26 |
+| `bench_line_rate_pct` | 100 | 100 | `signoff` figures, run 28 |
+| `bench_drain_words_per_cycle` | 1.0 | 1 | `signoff` figures, run 28 |
+| lane mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 28 |
 | top mutants (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `signoff --only mutants`, commit `cc0710c` |
-| top coverage | 90% | pass | `signoff` coverage, run 26 |
-| lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,974 | run 26 |
-| top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 26 |
-| lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | run 26 |
-| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS** | run 26 |
-| lane final, SS / TT / FF | setup and hold met | setup +97.4 / +374.1 / +408.1 ps, hold +26.8 / +17.0 / +9.9 ps (func), FF hold +9.9 ps in shift | `signoff` slack, runs 19 and 26 |
-| lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 26 |
+| top mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 28 |
+| lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,974 | run 28 |
+| top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 28 |
+| lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | run 28 |
+| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS** | run 28 |
+| lane final, SS / TT / FF | setup and hold met | setup +97.4 / +374.1 / +408.1 ps, hold +26.8 / +17.0 / +9.9 ps (func), FF hold +9.9 ps in shift | `signoff` slack, runs 19 and 28 |
+| lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 28 |
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
-| lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 26 |
+| lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
 | lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
-| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF FAIL**, 22 passed; fails electrical, ir, crossings | run 26 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +27.4 / +166.1 / +228.9 ps, hold +23.5 / +14.8 / +8.7 ps | `signoff` slack, run 26 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +317.5 / +488.7 / +551.1 ps, hold +23.3 / +14.8 / +3.0 ps | `signoff` slack, run 26 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass, worst hold +5.6 ps func FF, +3.0 ps shift FF | `scripts/flat_timing.tcl`, run 26 |
-| top slew | <= 320 ps | **331 ps at FF**, 11 loads of one net | `signoff` electrical, run 26 |
-| top clock slew at TT | <= 60 ps | 23.3 ps | `signoff` clocks, run 26 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 26 |
-| top IR drop | <= 2.2% | **7.04% VDD, 7.00% VSS**, estimate; 1.76% / 1.83% modelled for run 27's grid | `signoff` ir, run 26; `runs/probes/ir_top_psm.tcl`, run 27 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 433.9 ps, **skew 115.3 ps** | `scripts/clock_tree.tcl`, run 26 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 26 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 77.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 26 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.497 of 53.078 mW), estimate | `scripts/idle_power.tcl`, run 26 |
-| SLVT share | <= 28% | 3.3% with the lanes | `scripts/slvt_share.tcl`, run 26 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 26 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 26 |
+| top `signoff` checks | every check passes | 26 passed; the run failed only on three stale pending rows, since removed | run 28 |
+| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on the rerun by hand; `make signoff` step failed on the stale rows | run 28 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +9.3 / +164.2 / +223.6 ps, hold +25.4 / +16.3 / +9.3 ps | `signoff` slack, run 28 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +324.6 / +495.3 / +587.4 ps, hold +25.4 / +15.6 / +5.4 ps | `signoff` slack, run 28 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass, worst hold +9.3 ps func FF, +5.4 ps shift FF | `scripts/flat_timing.tcl`, run 28 |
+| top slew | <= 320 ps | 312 ps at SS, 280 ps at FF | `signoff` electrical, run 28 |
+| top clock slew at TT | <= 60 ps | 24.1 ps | `signoff` clocks, run 28 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 28 |
+| top IR drop | <= 2.2% | 1.82% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 28 |
+| top power, workload at SS | reported | 155.2 mW, estimate | `signoff` power, run 28 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 442.6 ps, **skew 118.3 ps** | `scripts/clock_tree.tcl`, run 28 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 28 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 77.8 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 28 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.504 of 53.082 mW), estimate | `scripts/idle_power.tcl`, run 28 |
+| SLVT share | <= 28% | 3.3% with the lanes | `scripts/slvt_share.tcl`, run 28 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 28 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 28 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -87,24 +89,24 @@ size.
 
 ## Open
 
-- Static IR drop at the top: 7.04% / 7.00% against 2.2% in run 26, most of
-  it on M8 and M9. Run 27 carries a denser grid (commit `95964e2`) that
-  models at 1.76% / 1.83% (runs/10); its routed figure from `signoff` is to
-  come.
-- Slew at FF on one staging buffer read select (run 26). The hold ECO now
-  splits nets over the limit (commit `210f6a8`); in run 27 it split that
-  net, but the ECO's routing then stopped at 465 markers.
-- core_clk skew across the hierarchy, 115.3 ps against 100 ps (run 26). The
-  lanes' branch and the top's share nothing after the clock port, so derate
-  counts in full on both; a trial with a shared trunk and the late leaves
-  moved up gave 105.2 ps (runs/10). Not yet in the flow.
-- No whole `make signoff` from a clean checkout has been recorded. On this
-  machine run 26 took 26 minutes for the lane and, for the top, 25 minutes
-  to the tree, 13 for global route, 51 for detailed routing, 30 for the hold
-  ECO and 5 for the GDS, then 45 minutes of `signoff` and 40 of own scripts:
-  about four and a half hours in all. Release 1.0 is not declared.
-- `make handoff` builds every view of both levels from run 26's final
-  databases; the top's views rest on a top that is not signed off.
+- core_clk skew across the hierarchy, 118.3 ps against 100 ps (run 28).
+  The lanes' registers and the top's share only the clock port, so the 5%
+  derate and the low end of the Liberty pin capacitance range on the early
+  side take about 64 ps of the 100 ps. The lane branch (run 25, 128.8 ps)
+  and its padding (run 26, 115.3 ps) are in the flow; a buffer at the clock
+  pin shared by both levels with the latest top leaves moved up one level
+  gave 106.9 ps as a trial on run 28's tree and is not in the flow (runs/10).
+- No `make signoff` has passed end to end. Run 28 (clean clone, empty
+  `build/`) was stopped once by the out-of-memory killer in the top's ECO
+  and resumed in the same folder with the ECO of commit `61a0f54`; its
+  top `signoff` step failed only on three stale pending rows, removed since,
+  and the skew above fails the own scripts. On this machine the run took
+  20 minutes for the lane and its views, 1 hour 41 minutes for the top
+  through detailed routing, 52 for the ECO as it now runs and 4 for the
+  GDS, then 6 minutes of lane `signoff`, 26 of top `signoff`, 20 of own
+  scripts and 21 for scan shift, four-state check and hand-off views. Release 1.0 is not declared.
+- The top's routing sessions need about 31 GB. Two at once on this 47 GB
+  machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25
   (no register holds it), a register file read enable stuck on, an idle gate
   release count and a ring reset synchronizer released one edge early, all
@@ -138,7 +140,7 @@ through placement with its floorplan check and the scan hop check, `signoff
 | `make finish LEVEL=pcs_lane` | the lane through clock tree, routing and GDS |
 | `make finish LEVEL=pcs_top` | the top to GDS, on the routed lane's views |
 | `make grt`, `make route`, `make eco` | global route and repair, detailed route, hold ECO on the routed database, each a stage of its own |
-| `make signoff` | both levels to GDS, then `signoff` on each and the own scripts |
+| `make signoff` | both levels to GDS, then `signoff` on each, the own scripts, the scan shift of the final netlists, the four-state check and the hand-off views (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff` | GDS, LEF, netlists, SPEF, SDC of each mode and Liberty of each mode and corner of both levels, into `build/handoff` |
 | `make bump-sources` | writes `signoff/pcs_top.sources.toml`, the bumps that feed the top's grid in the drop check |
 | `make model` | the Murphi model of the bonded merge, about four minutes, outside CI |

@@ -369,7 +369,7 @@ slack. A dash means the stage does not give the figure.
      - +5.4 (FF shift); flat +9.3 func FF, +5.4 shift FF
      - 0
      - 0 router markers; DRC, LVS, routing pass; slew 312 ps
-     - 55,315 core, IR 1.83%, skew 118.3 ps, 26 checks passed
+     - 55,315 core, IR 1.83%, skew 118.3 ps; 26 passed in ``make signoff``, SIGNOFF PASS (29) on the rerun
 
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a

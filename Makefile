@@ -48,7 +48,7 @@ run = $(OPENROAD) $(SCRIPTS)/$(2).tcl > $(BUILD_DIR)/$(1).log 2>&1
 VIEW_DIR ?= $(BUILD_DIR)
 SHIFT_SDC := $(SDC_DIR)/$(LEVEL)_shift.sdc
 ABSTRACT_RUNS = mkdir -p $(VIEW_DIR) && for corner in SS TT FF; do \
-	  CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_MODE=func $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(VIEW_DIR)/5_abstract_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_MODE=func CLOCK_FILE=$(VIEW_DIR)/$(LEVEL)_clock_$$corner.txt $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(VIEW_DIR)/5_abstract_$$corner.log 2>&1 || exit 1; \
 	  CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(VIEW_DIR)/5_abstract_shift_$$corner.log 2>&1 || exit 1; \
 	done
 

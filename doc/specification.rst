@@ -968,17 +968,36 @@ inside the lane at its pin.
 
 From run 20 the lanes' ``core_clk`` pins leave the tool's tree and get a
 branch of their own from the clock pin, a binary tree of seven BUFx12f over
-the row (one for all eight lanes, one for each four and each two). Buffers
-then go in ahead of the top's controller, or in front of a lane pin, until
-the lanes' registers, at the pin's arrival plus the lane's own mean insertion,
-meet the mean of the top's registers. In run 20 the lane pins are reached at
-208.7 to 209.9 ps and the lanes' registers at about 411.9 ps, against 398.9 ps
-for the top's registers (SS, flow's estimate after the tree). Each register
-file's clock pin hangs on its own BUFx6f beside its leaf's buffer. The scan
-clock gets the same structure after run 20: a BUFx12f at its pin drives the
-top's controllers and a twin of the lane branch, padded so that each lane's
-``scan_clk`` pin trails the top's scan mean as its ``core_clk`` pin trails
-the top's core mean.
+the row (one for all eight lanes, one for each four and each two). Each
+register file's clock pin hangs on its own BUFx6f beside its leaf's buffer.
+The scan clock gets the same structure after run 20: a BUFx12f at its pin
+drives the top's controllers and a twin of the lane branch, padded so that
+each lane's ``scan_clk`` pin trails the top's scan mean as its ``core_clk``
+pin trails the top's core mean.
+
+Skew across the hierarchy pairs the latest sink of one level with the
+earliest of the other, and those two clock paths share only what lies ahead
+of the split between the top's controller and the lane branch. From run 29
+the tree step (``flow/scripts/cts_lanes.tcl``) therefore:
+
+- puts one BUFx12f at the clock pin ahead of both the top's controller and
+  the lane branch, which both levels share and take common-path credit for;
+- moves the leaf of the top's latest register one level up the tree, one
+  leaf at a time, while that brings the latest arrival in by 1 ps or more;
+- puts a BUFx6f in front of each leaf that holds one of the earliest 5% of
+  the top's registers;
+- places each lane pin midway: the lane's earliest sink as far before the
+  top's latest register as the lane's latest sink after the top's earliest
+  register. The lane's earliest and latest sinks after its pin come from the
+  lane's view step (``pcs_lane_clock_SS.txt``, at three input transitions,
+  interpolated at the pin's transition), the top's from the tree itself.
+  A pad ahead of the top's controller covers lanes that come late; the
+  lanes are then moved by the sizes of the branch's buffers, from the root
+  down, since a pad moves a net by 21 to 32 ps at the least.
+
+Until run 28 the lanes were placed by their mean insertion against the mean
+of the top's registers, and neither the shared buffer nor the leaf moves
+were in the flow.
 
 Clock budgets
 ~~~~~~~~~~~~~

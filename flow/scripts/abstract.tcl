@@ -59,6 +59,12 @@ if {$view_sdc ne ""} {
   exit
 }
 
+# CLOCK ARRIVALS
+# The earliest and latest late arrival of core_clk at the lane's sinks,
+# registers and register files, counted from the clock port, which has no
+# driving cell here. The top's tree places the lane pins by them
+# (cts_lanes.tcl). Lockup
+# latches are left out, as in the skew of scripts/clock_tree.tcl.
 # VIEWS
 # The flow SDC gives the functional views, which keep their plain names. The
 # shift SDC gives views with scan_clk on every register and the functional
@@ -71,4 +77,31 @@ write_timing_model -library_name $view_name -cell_name $level $view_dir/$view_na
 
 if {$corner eq "SS" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+
+# The pin's transition at the top slows the lane's controller, so the
+# figures are given at three input transitions and the top interpolates.
+# They come after the views, since the transition changes the timing.
+if {[info exists ::env(CLOCK_FILE)]} {
+  set channel [open $::env(CLOCK_FILE) w]
+  puts $channel "# core_clk late arrival at the sinks of $level, $corner, from the clock port"
+  puts $channel "# clock input_transition_ps sinks earliest_ps latest_ps"
+  foreach transition {0 30 60} {
+    set_input_transition $transition [get_ports core_clk]
+    # Arrivals exist once the timer has searched.
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      if {[string match *lockup* [get_full_name $pin]]} {
+        continue
+      }
+      set value [clock_arrival_at $pin core_clk]
+      stop_on [expr {$value eq ""}] "core_clk has no propagated arrival at [get_full_name $pin]"
+      lappend arrivals [expr {$value * 1e12}]
+    }
+    stop_on [expr {[llength $arrivals] < 100}] "only [llength $arrivals] core_clk sinks in $level"
+    puts $channel [format "core_clk %d %d %.1f %.1f" $transition [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  close $channel
 }

@@ -270,3 +270,23 @@ proc stop_on {condition message} {
     exit 1
   }
 }
+
+# Late arrival of a clock's rising edge at a pin, from its propagated paths,
+# in seconds, at one corner or at any; empty where the clock does not reach.
+# A pin's arrival property is the latest of every clock that reaches it,
+# scan_clk too, so the clock's own paths are read.
+proc clock_arrival_at {pin clock {corner ""}} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
+          && $name eq $clock && ($corner eq "" || $scene eq $corner)} {
+        lappend found [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+      }
+    }
+    $paths finish
+  }
+  expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}
+}

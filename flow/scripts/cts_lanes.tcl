@@ -4,19 +4,42 @@
 # lanes' registers, about 203 ps further in, came 50 to 145 ps late (run 16).
 # The lane pins get a branch of their own from the clock pin instead: a
 # binary tree of BUFx12f over the row, with a buffer for all eight lanes,
-# each four and each two. The lanes' registers then sit at the branch's
-# arrival plus the lane's own mean insertion. Where that is later than the
-# top's register mean, buffers go in ahead of the top's clock controller;
-# where earlier, in front of each lane pin.
-set report [open $lane_dir/7_finish_clocks.rpt]
-set lane_insertion ""
-foreach line [split [read $report] \n] {
-  if {[lindex $line 0] eq "core_clk" && [lindex $line 1] eq $balance_corner} {
-    set lane_insertion [lindex $line 4]
+# each four and each two.
+#
+# Skew across the hierarchy pairs the latest sink of one level with the
+# earliest of the other. Those two paths share only what lies ahead of the
+# split, so the derate and the Liberty capacitance range take about 64 ps of
+# the 100 ps for two unshared paths of 400 ps (runs/10, run 28). The tree
+# therefore gets a trunk buffer that both levels share, the top's latest
+# leaves move up, and each lane pin is placed midway between the top's
+# earliest and latest registers, counting the lane's own earliest and latest
+# sinks, rather than by the means.
+set clock_file $lane_dir/pcs_lane_clock_$balance_corner.txt
+stop_on [expr {![file exists $clock_file]}] "no lane clock figures $clock_file"
+set lane_figures {}
+set channel [open $clock_file]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "core_clk"} {
+    lappend lane_figures [lrange $line 1 end]
   }
 }
-close $report
-stop_on [expr {$lane_insertion eq ""}] "no $balance_corner core_clk insertion in $lane_dir/7_finish_clocks.rpt"
+close $channel
+stop_on [expr {[llength $lane_figures] < 2}] "core_clk figures missing in $clock_file"
+
+# The lane's earliest and latest sink after its pin, at the pin's transition,
+# interpolated between the figures (extrapolated beyond the last two).
+proc lane_internal {transition} {
+  global lane_figures
+  set index 0
+  while {$index < [llength $lane_figures] - 2 && $transition > [lindex $lane_figures [expr {$index + 1}] 0]} {
+    incr index
+  }
+  lassign [lindex $lane_figures $index] t0 n0 low0 high0
+  lassign [lindex $lane_figures [expr {$index + 1}] ] t1 n1 low1 high1
+  set f [expr {($transition - $t0) / double($t1 - $t0)}]
+  list [expr {$low0 + $f * ($low1 - $low0)}] [expr {$high0 + $f * ($high1 - $high0)}]
+}
+
 stop_on [expr {[llength $lane_clock_pins] != 8}] "[llength $lane_clock_pins] lane core_clk pins, not 8"
 
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -52,9 +75,9 @@ proc branch_node {input pins} {
 # A buffer between a net and some of its loads. insert_buffer crashed here
 # while naming its new cell (run 18), so the cell and net are made directly.
 set pad_buffers 0
-proc pad_buffer {master_name input loads x y} {
+proc pad_buffer {master_name input loads x y {estimate 1} {prefix lane_padbuf}} {
   global block pad_buffers
-  set name lane_padbuf_[incr pad_buffers]
+  set name ${prefix}_[incr pad_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -66,6 +89,24 @@ proc pad_buffer {master_name input loads x y} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return $buffer
+}
+
+# Takes a pad out again: its loads return to its input net.
+proc unpad_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
   estimate_parasitics -placement
 }
 
@@ -73,11 +114,65 @@ set pins_west_to_east [lsort -command {apply {{a b} {
   expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
 }}} $lane_clock_pins]
 branch_node [[find_port $block core_clk] getNet] $pins_west_to_east
-detailed_placement
-estimate_parasitics -placement
 puts "cts: lane branch of $branch_buffers buffers"
 
-# PADDING
+# SHARED TRUNK
+# One BUFx12f at the clock pin drives the top's controller and the lane
+# branch. Both levels then share its delay and take common-path credit for
+# it, and the port's long wire no longer loads the controller's input
+# (trial on run 28's tree: skew 123.3 to 115.3 ps, insertion 24 ps less).
+set port_net [[find_port $block core_clk] getNet]
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend trunk_loads $iterm
+  }
+}
+lassign [[find_port $block core_clk] getFirstPinLocation] found port_x port_y
+set port_x [expr {min(max($port_x, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 1.0])}]
+set port_y [expr {min(max($port_y, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]
+set trunk [pad_buffer BUFx12f_ASAP7_75t_L $port_net $trunk_loads $port_x $port_y 0 core_trunk]
+set trunk_net [[$trunk findITerm Y] getNet]
+detailed_placement
+estimate_parasitics -placement
+
+# The controller's clock inputs are the trunk's loads other than the branch.
+set controller_pins {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match lane_clkbuf_* [[$iterm getInst] getName]]} {
+    lappend controller_pins $iterm
+  }
+}
+set controller_pin [[[lindex $controller_pins 0] getInst] getName]/[[[lindex $controller_pins 0] getMTerm] getName]
+
+# Late arrivals of the top's registers and register files at the balance
+# corner, by pin name, in ps. They are read from core_clk's own paths, as
+# scripts/clock_tree.tcl reads them; lockup latches are left out as there.
+set unreached 0
+proc top_arrivals {} {
+  global balance_corner
+  sta::worst_slack_cmd max
+  set values {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_lane* $name] || [string match *lockup* $name]} {
+      continue
+    }
+    set value [clock_arrival_at $pin core_clk $balance_corner]
+    if {$value eq ""} {
+      incr ::unreached
+      continue
+    }
+    dict set values $name [expr {$value * 1e12}]
+    set ::top_pin_objects($name) $pin
+  }
+  stop_on [expr {[dict size $values] == 0}] "core_clk reaches none of the top's registers"
+  return $values
+}
+
+# The mean that the scan branch keeps its relation to, as the tree step has
+# measured it since run 20 (the tool's own arrival measure, which reads
+# lower than the clock's paths).
 proc top_mean {} {
   global balance_corner
   lassign [::clock_arrival::measure core_clk] name pins means
@@ -90,60 +185,308 @@ proc top_mean {} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-proc lane_mean {pins} {
-  global lane_insertion
-  set sum 0.0
-  foreach iterm $pins {
-    set lane [[$iterm getInst] getName]
-    set sum [expr {$sum + [get_property [get_pins $lane/core_clk] arrival_max_rise] + $lane_insertion}]
-  }
-  expr {$sum / [llength $pins]}
+proc top_range {} {
+  set values [dict values [top_arrivals]]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# The controller's clock inputs are the port net's loads other than the branch.
-set port_net [[find_port $block core_clk] getNet]
-set controller_pins {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isOutputSignal] && ![string match lane_clkbuf_* [[$iterm getInst] getName]]} {
-    lappend controller_pins $iterm
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# LATE LEAVES
+# The top's latest registers sat on leaves whose input wires were 17 to
+# 23 ps long, placed far from their branch (ports 3 and 0, run 26). The
+# leaf of the latest register takes its input one level up, from its
+# parent's input net, as long as that brings the latest arrival in by at
+# least 1 ps; a leaf moved up loads the net above it and slows the rest, so
+# the loop stops at the first move that gains less (on run 28's placement:
+# one leaf, 8.9 ps; a second would have cost 14 ps).
+set hoisted 0
+while {$hoisted < 24} {
+  set arrivals [top_arrivals]
+  set latest ""
+  set latest_time -1e9
+  dict for {name time} $arrivals {
+    if {$time > $latest_time} {
+      set latest $name
+      set latest_time $time
+    }
+  }
+  set leaf_net [[sta::sta_to_db_pin $::top_pin_objects($latest)] getNet]
+  set leaf [driver_cell $leaf_net]
+  if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} {
+    puts "cts: latest top register $latest at [format %.1f $latest_time] ps is on no tree leaf"
+    break
+  }
+  set leaf_input [input_iterm $leaf]
+  set parent_net [$leaf_input getNet]
+  set parent [driver_cell $parent_net]
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+    puts "cts: leaf [$leaf getName] hangs on no buffer"
+    break
+  }
+  set grand_net [[input_iterm $parent] getNet]
+  $leaf_input disconnect
+  $leaf_input connect $grand_net
+  estimate_parasitics -placement
+  set after [lindex [top_range] 1]
+  if {$after > $latest_time - 1.0} {
+    $leaf_input disconnect
+    $leaf_input connect $parent_net
+    estimate_parasitics -placement
+    puts [format "cts: leaf %s up would leave the latest top register at %.1f ps, from %.1f ps: kept" \
+      [$leaf getName] $after $latest_time]
+    break
+  }
+  incr hoisted
+  puts [format "cts: leaf %s one level up, latest top register %.1f ps, was %.1f ps (%s)" \
+    [$leaf getName] $after $latest_time $latest]
+}
+puts "cts: $hoisted late leaves moved one level up ($unreached register pins without a core_clk path at $balance_corner left out)"
+
+# EARLY LEAVES
+# The top's earliest registers bind against the lanes' latest sinks once the
+# late leaves are in (trial on run 28's placement: top's latest against a
+# lane's earliest 96.4 ps, a lane's latest against the top's earliest
+# 93.6 ps). Each leaf that holds one of the earliest 5% of the top's
+# registers gets a BUFx6f in front of it, about 20 ps, which leaves it well
+# before the top's latest. The lanes are placed after this, on the narrower
+# range.
+set arrivals [top_arrivals]
+set values [lsort -real [dict values $arrivals]]
+set threshold [lindex $values [expr {[llength $values] / 20}]]
+lassign [list [lindex $values 0] [lindex $values end]] early_before late_before
+set early_leaves {}
+dict for {name time} $arrivals {
+  if {$time >= $threshold} {
+    continue
+  }
+  set leaf [driver_cell [[sta::sta_to_db_pin $::top_pin_objects($name)] getNet]]
+  if {$leaf ne "NULL" && [string match clkbuf_leaf_* [$leaf getName]] && [$leaf getName] ni $early_leaves} {
+    lappend early_leaves [$leaf getName]
   }
 }
-lassign [[lindex $controller_pins 0] getAvgXY] found port_x port_y
-set controller_pin [[[lindex $controller_pins 0] getInst] getName]/[[[lindex $controller_pins 0] getMTerm] getName]
+set early_pads {}
+foreach name $early_leaves {
+  set leaf [$block findInst $name]
+  set leaf_input [input_iterm $leaf]
+  lassign [$leaf getLocation] x y
+  lappend early_pads [pad_buffer BUFx6f_ASAP7_75t_L [$leaf_input getNet] [list $leaf_input] $x $y 0 early_padbuf]
+}
+estimate_parasitics -placement
+lassign [top_range] early_after late_after
+if {$late_after > $late_before + 0.5} {
+  foreach buffer $early_pads {
+    unpad_buffer $buffer
+  }
+  puts [format "cts: pads on %d early leaves would take the latest top register to %.1f ps, from %.1f ps: taken out" \
+    [llength $early_pads] $late_after $late_before]
+} else {
+  puts [format "cts: %d early leaves padded (registers before %.1f ps), top registers %.1f to %.1f ps, were %.1f to %.1f ps" \
+    [llength $early_pads] $threshold $early_after $late_after $early_before $late_before]
+}
 
-# A buffer ahead of the controller moves every top register by the same
-# amount, so the mean follows the controller pin's arrival.
-set top_mean [top_mean]
+# LANE OFFSET
+# Each lane pin's target arrival puts the lane's earliest sink as far before
+# the top's latest register as the lane's latest sink comes after the top's
+# earliest one. A pad buffer moves a net by 21 to 32 ps at the least (run 28's
+# placement), too coarse for the 10 ps or so that was needed, so the lanes
+# are moved by the size of the branch's buffers, from the root buffer for
+# all lanes down to each buffer that drives two lane pins. Where the
+# lanes come late, a pad goes ahead of the top's controller first, and where
+# they come more than 15 ps early, a pad in front of each lane pin.
+set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set size_masters [concat $pad_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+
+proc pin_arrival {lane} {
+  get_property [get_pins $lane/core_clk] arrival_max_rise
+}
+
+# The top's registers do not move with the lane branch, so their range is
+# read again only after a change ahead of the top's controller.
+proc update_top_range {} {
+  global top_low top_high
+  lassign [top_range] top_low top_high
+}
+update_top_range
+
+proc lane_target {lane} {
+  global top_low top_high
+  lassign [lane_internal [get_property [get_pins $lane/core_clk] slew_max]] low high
+  expr {($top_low + $top_high - $low - $high) / 2.0}
+}
+
+proc lane_need {lane} {
+  expr {[lane_target $lane] - [pin_arrival $lane]}
+}
+
+proc lane_names {} {
+  global pins_west_to_east
+  lmap iterm $pins_west_to_east {[$iterm getInst] getName}
+}
+
+# Delay that each master adds at a pin, in ps, measured there and taken out.
+proc pad_delays {iterm pin_name x y} {
+  global pad_masters
+  set delays {}
+  foreach master $pad_masters {
+    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    set buffer [pad_buffer $master [$iterm getNet] [list $iterm] $x $y]
+    dict set delays $master [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $before}]
+    unpad_buffer $buffer
+  }
+  return $delays
+}
+
+# The master, or ordered pair, whose delay comes nearest to a need.
+proc best_pads {delays need} {
+  set best {}
+  set best_error [expr {abs($need)}]
+  dict for {first d1} $delays {
+    if {abs($need - $d1) < $best_error} {
+      set best [list $first]
+      set best_error [expr {abs($need - $d1)}]
+    }
+    dict for {second d2} $delays {
+      if {abs($need - $d1 - $d2) < $best_error - 0.5} {
+        set best [list $first $second]
+        set best_error [expr {abs($need - $d1 - $d2)}]
+      }
+    }
+  }
+  return $best
+}
+
+# Sizes a branch buffer to the master that leaves the least error over the
+# lanes it drives: the largest distance from target, or the mean when asked.
+proc size_branch {inst lanes use_mean} {
+  global size_masters
+  set best ""
+  set best_error 1e9
+  foreach master $size_masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set errors [lmap lane $lanes {lane_need $lane}]
+    if {$use_mean} {
+      set error [expr {abs([tcl::mathop::+ {*}$errors] / [llength $errors])}]
+    } else {
+      set error [tcl::mathfunc::max {*}[lmap one $errors {expr {abs($one)}}]]
+    }
+    if {$error < $best_error - 0.1} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "cts: %s sized to %s, %s %.1f ps from target" [$inst getName] $best \
+    [expr {$use_mean ? "lanes on average" : "its lanes at most"}] $best_error]
+}
+
+proc lanes_lead {} {
+  tcl::mathfunc::max {*}[lmap lane [lane_names] {expr {-[lane_need $lane]}}]
+}
+set lead [lanes_lead]
+set first_lead $lead
 set delayed 0
-while {[lane_mean $pins_west_to_east] > $top_mean + 6.0 && $delayed < 12} {
-  set before [get_property [get_pins $controller_pin] arrival_max_rise]
-  pad_buffer BUFx6f_ASAP7_75t_L [[lindex $controller_pins 0] getNet] $controller_pins $port_x $port_y
+set delays {}
+while {$lead > 2.0 && $delayed < 4} {
+  if {[dict size $delays] == 0} {
+    lassign [[lindex $controller_pins 0] getAvgXY] found cx cy
+    set delays [pad_delays [lindex $controller_pins 0] $controller_pin $cx $cy]
+  }
+  # A pad delays the top's registers, so the target moves by as much. The
+  # smallest pad that covers the lead is taken, or the largest, and the
+  # branch's sizes follow.
+  set choice ""
+  set largest ""
+  dict for {master delay} $delays {
+    if {$delay >= $lead && ($choice eq "" || $delay < [dict get $delays $choice])} {
+      set choice $master
+    }
+    if {$largest eq "" || $delay > [dict get $delays $largest]} {
+      set largest $master
+    }
+  }
+  if {$choice eq ""} {
+    set choice $largest
+  }
+  pad_buffer $choice [[lindex $controller_pins 0] getNet] $controller_pins $port_x $port_y
   incr delayed
-  set top_mean [expr {$top_mean + [get_property [get_pins $controller_pin] arrival_max_rise] - $before}]
+  update_top_range
+  set lead [lanes_lead]
 }
-if {$delayed > 0} {
-  set top_mean [top_mean]
-}
-puts [format "cts: %d buffers ahead of the top's controller, top registers %.1f ps, lane registers about %.1f ps" \
-  $delayed $top_mean [lane_mean $pins_west_to_east]]
+puts [format "cts: lanes up to %.1f ps late, %d pads ahead of the top's controller, top registers %.1f to %.1f ps" \
+  $first_lead $delayed $top_low $top_high]
 
 set added 0
+set delays {}
 foreach iterm $pins_west_to_east {
   set lane [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found x y
-  for {set step 0} {$step < 16} {incr step} {
-    set arrival [get_property [get_pins $lane/core_clk] arrival_max_rise]
-    if {$arrival + $lane_insertion > $top_mean - 6.0} {
-      break
+  set need [lane_need $lane]
+  if {$need > 15.0} {
+    lassign [$iterm getAvgXY] found x y
+    if {[dict size $delays] == 0} {
+      set delays [pad_delays $iterm $lane/core_clk $x [expr {$y + [dbu 2.0]}]]
+      puts "cts: pad delays at a lane pin [lmap {m d} $delays {format %s:%.1f [string map {_ASAP7_75t_L {}} $m] $d}]"
     }
-    pad_buffer BUFx4_ASAP7_75t_L [$iterm getNet] [list $iterm] $x [expr {$y + [dbu 2.0]}]
-    incr added
+    # Pads only up to the need, so that sizing is left the rest.
+    set pads [best_pads $delays $need]
+    set total 0.0
+    foreach master $pads {
+      set total [expr {$total + [dict get $delays $master]}]
+    }
+    if {$total <= $need + 2.0} {
+      foreach master $pads {
+        pad_buffer $master [$iterm getNet] [list $iterm] $x [expr {$y + [dbu 2.0]}]
+        incr added
+      }
+    }
   }
-  puts [format "cts: %s core_clk pin at %.1f ps, registers about %.1f ps, top registers %.1f ps" \
-    $lane $arrival [expr {$arrival + $lane_insertion}] $top_mean]
 }
-puts "cts: $added buffers added in front of the lanes"
+puts "cts: $added pads in front of the lanes"
+
+# Lanes on a net, directly or through pads and branch buffers.
+proc lanes_below {net} {
+  set lanes {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$load getMaster] getName] eq "pcs_lane"} {
+      lappend lanes [$load getName]
+    } elseif {[string match lane_padbuf_* [$load getName]] || [string match lane_clkbuf_* [$load getName]]} {
+      lappend lanes {*}[lanes_below [[$load findITerm Y] getNet]]
+    }
+  }
+  return $lanes
+}
+
+# The branch's buffers from the root down, the root for the lanes' mean and
+# each other buffer for the farthest of the lanes below it. The larger
+# masters (BUFx16f, BUFx24) let a level come earlier than with BUFx12f.
+for {set index 1} {$index <= $branch_buffers} {incr index} {
+  set inst [$block findInst lane_clkbuf_$index]
+  size_branch $inst [lanes_below [[$inst findITerm Y] getNet]] [expr {$index == 1}]
+}
+
+foreach lane [lane_names] {
+  lassign [lane_internal [get_property [get_pins $lane/core_clk] slew_max]] low high
+  set arrival [pin_arrival $lane]
+  puts [format "cts: %s core_clk pin at %.1f ps (target %.1f ps), sinks about %.1f to %.1f ps, top registers %.1f to %.1f ps" \
+    $lane $arrival [lane_target $lane] [expr {$arrival + $low}] [expr {$arrival + $high}] $top_low $top_high]
+}
 detailed_placement
+estimate_parasitics -placement
+set top_mean [top_mean]
 
 # SCAN CLOCK BRANCH
 # In shift every register runs on scan_clk, the top's through its

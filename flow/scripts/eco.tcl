@@ -49,27 +49,19 @@ proc slew_violators {} {
 }
 
 # A net over the slew limit gets a buffer ahead of the half of its loads that
-# lie farthest from its driver, placed at their centre. A net with one load
-# gets the buffer halfway along, since one at the load would see the same
-# wire. Nets are taken from the timer's objects: a bus net such as
-# ring_data[138] is stored escaped in the database, and looking it up by the
-# timer's name found nothing (run 29). The database's escaped names serve
-# the timer's queries as they are.
+# lie farthest from its driver, placed at their centre.
 proc split_slow_nets {pins} {
   set block [ord::get_db_block]
   set count 0
-  set nets {}
+  set names {}
   foreach pin $pins {
     set found [get_pins -quiet $pin]
     stop_on [expr {[llength $found] != 1}] "slew miss at $pin, which names [llength $found] pins"
-    set net [sta::sta_to_db_net [get_nets -of_objects $found]]
-    stop_on [expr {$net eq "NULL"}] "slew miss at $pin on no net of the database"
-    if {$net ni $nets} {
-      lappend nets $net
-    }
+    lappend names [get_full_name [get_nets -of_objects $found]]
   }
-  foreach net $nets {
-    set name [$net getName]
+  set names [lsort -unique $names]
+  foreach name $names {
+    set net [$block findNet $name]
     set loads {}
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
@@ -91,11 +83,7 @@ proc split_slow_nets {pins} {
       incr sum_x [lindex $load 0]
       incr sum_y [lindex $load 1]
     }
-    if {[llength $ranked] == 1} {
-      set centre [list [microns [expr {($sum_x + $driver_x) / 2}]] [microns [expr {($sum_y + $driver_y) / 2}]]]
-    } else {
-      set centre [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
-    }
+    set centre [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
     incr count
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $name \
       -load_pins [get_pins [lmap load $far {lindex $load 2}]] -location $centre \

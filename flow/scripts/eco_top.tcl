@@ -74,4 +74,69 @@ proc detailed_route {args} {
   }
 }
 
+# SLEW NETS
+# eco.tcl's split_slow_nets looks each net up by the timer's name, and a bus
+# net such as ring_data[138], stored escaped in the database, was then found
+# nowhere: run 29's ECO stopped there. The top's version takes the nets from
+# the timer's objects, whose database names serve the timer's queries as they
+# are, and gives a net with one load its buffer halfway along, since one at
+# the load would see the same wire. It replaces eco.tcl's once that is
+# defined, so that the lane's ECO and its hashes stay as they are.
+proc ::top_split_slow_nets {pins} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets {}
+  foreach pin $pins {
+    set found [get_pins -quiet $pin]
+    stop_on [expr {[llength $found] != 1}] "slew miss at $pin, which names [llength $found] pins"
+    set net [sta::sta_to_db_net [get_nets -of_objects $found]]
+    stop_on [expr {$net eq "NULL"}] "slew miss at $pin on no net of the database"
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set name [$net getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lassign $driver driver_x driver_y
+    set ranked [lsort -integer -index 3 [lmap load $loads {
+      lassign $load x y pin
+      list $x $y $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    if {[llength $ranked] == 1} {
+      set centre [list [microns [expr {($sum_x + $driver_x) / 2}]] [microns [expr {($sum_y + $driver_y) / 2}]]]
+    } else {
+      set centre [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
+    }
+    incr count
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $name \
+      -load_pins [get_pins [lmap load $far {lindex $load 2}]] -location $centre \
+      -buffer_name slew_split_$count -net_name slew_split_net_$count
+    puts "eco: $name split, [llength $far] of [llength $ranked] loads behind a buffer at $centre"
+  }
+}
+
+trace add execution proc leave {apply {{command code result op} {
+  if {[lindex $command 1] eq "split_slow_nets" && [info procs ::top_split_slow_nets] ne ""} {
+    rename ::split_slow_nets {}
+    rename ::top_split_slow_nets ::split_slow_nets
+    puts "eco_top: split_slow_nets replaced by the top's version"
+  }
+}}}
+
 source [file dirname [info script]]/eco.tcl

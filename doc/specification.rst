@@ -986,14 +986,18 @@ the tree step (``flow/scripts/cts_lanes.tcl``) therefore:
   leaf at a time, while that brings the latest arrival in by 1 ps or more;
 - puts a BUFx6f in front of each leaf that holds one of the earliest 5% of
   the top's registers;
-- places each lane pin midway: the lane's earliest sink as far before the
-  top's latest register as the lane's latest sink after the top's earliest
-  register. The lane's earliest and latest sinks after its pin come from the
-  lane's view step (``pcs_lane_clock_SS.txt``, at three input transitions,
-  interpolated at the pin's transition), the top's from the tree itself.
-  A pad ahead of the top's controller covers lanes that come late; the
-  lanes are then moved by the sizes of the branch's buffers, from the root
-  down, since a pad moves a net by 21 to 32 ps at the least.
+- places each lane so that its two pairings with the top come out equal:
+  the top's latest late arrival against the lane's earliest early arrival,
+  and the lane's latest late arrival against the top's earliest early
+  arrival. The lane's figures after its pin come from the lane's view step
+  (``pcs_lane_clock_SS.txt``, at three input transitions, interpolated at
+  the pin's transition), the top's from the tree itself. A pad ahead of the
+  top's controller covers lanes that come late; the lanes are then moved by
+  the sizes of the branch's buffers, from the root down, since a pad moves a
+  net by 21 to 32 ps at the least.
+
+Run 29 (commit ``9930e83``) placed the lanes by their offset in late
+arrivals alone; the pairings as the objective came after it (runs/11).
 
 Until run 28 the lanes were placed by their mean insertion against the mean
 of the top's registers, and neither the shared buffer nor the leaf moves

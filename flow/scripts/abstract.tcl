@@ -61,9 +61,9 @@ if {$view_sdc ne ""} {
 
 # CLOCK ARRIVALS
 # The earliest and latest late arrival of core_clk at the lane's sinks,
-# registers and register files, counted from the clock port, which has no
-# driving cell here. The top's tree places the lane pins by them
-# (cts_lanes.tcl). Lockup
+# registers and register files, and the earliest early arrival, with the
+# SDC's derates, counted from the clock port, which has no driving cell
+# here. The top's tree places the lane pins by them (cts_lanes.tcl). Lockup
 # latches are left out, as in the skew of scripts/clock_tree.tcl.
 # VIEWS
 # The flow SDC gives the functional views, which keep their plain names. The
@@ -84,24 +84,27 @@ if {$corner eq "SS" && $view_mode eq "func"} {
 # They come after the views, since the transition changes the timing.
 if {[info exists ::env(CLOCK_FILE)]} {
   set channel [open $::env(CLOCK_FILE) w]
-  puts $channel "# core_clk late arrival at the sinks of $level, $corner, from the clock port"
-  puts $channel "# clock input_transition_ps sinks earliest_ps latest_ps"
+  puts $channel "# core_clk arrival at the sinks of $level, $corner, from the clock port"
+  puts $channel "# clock input_transition_ps sinks earliest_late_ps latest_late_ps earliest_early_ps"
   foreach transition {0 30 60} {
     set_input_transition $transition [get_ports core_clk]
     # Arrivals exist once the timer has searched.
     sta::worst_slack_cmd max
-    set arrivals {}
+    set late {}
+    set early {}
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
       if {[string match *lockup* [get_full_name $pin]]} {
         continue
       }
-      set value [clock_arrival_at $pin core_clk]
-      stop_on [expr {$value eq ""}] "core_clk has no propagated arrival at [get_full_name $pin]"
-      lappend arrivals [expr {$value * 1e12}]
+      set value [clock_arrival_at $pin core_clk "" max]
+      set value_early [clock_arrival_at $pin core_clk "" min]
+      stop_on [expr {$value eq "" || $value_early eq ""}] "core_clk has no propagated arrival at [get_full_name $pin]"
+      lappend late [expr {$value * 1e12}]
+      lappend early [expr {$value_early * 1e12}]
     }
-    stop_on [expr {[llength $arrivals] < 100}] "only [llength $arrivals] core_clk sinks in $level"
-    puts $channel [format "core_clk %d %d %.1f %.1f" $transition [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    stop_on [expr {[llength $late] < 100}] "only [llength $late] core_clk sinks in $level"
+    puts $channel [format "core_clk %d %d %.1f %.1f %.1f" $transition [llength $late] \
+      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
   }
   close $channel
 }

@@ -271,14 +271,14 @@ proc stop_on {condition message} {
   }
 }
 
-# Late arrival of a clock's rising edge at a pin, from its propagated paths,
-# in seconds, at one corner or at any; empty where the clock does not reach.
-# A pin's arrival property is the latest of every clock that reaches it,
-# scan_clk too, so the clock's own paths are read.
-proc clock_arrival_at {pin clock {corner ""}} {
+# Arrival of a clock's rising edge at a pin, late (max) or early (min), from
+# its propagated paths, in seconds, at one corner or at any; empty where the
+# clock does not reach. A pin's arrival property is the latest of every clock
+# that reaches it, scan_clk too, so the clock's own paths are read.
+proc clock_arrival_at {pin clock {corner ""} {side max}} {
   set found {}
   foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise max]
+    set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
       if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
@@ -288,5 +288,5 @@ proc clock_arrival_at {pin clock {corner ""}} {
     }
     $paths finish
   }
-  expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}
+  expr {[llength $found] ? [tcl::mathfunc::$side {*}$found] : ""}
 }

@@ -24,20 +24,23 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-stop_on [expr {[llength $lane_figures] < 2}] "core_clk figures missing in $clock_file"
+stop_on [expr {[llength $lane_figures] < 2 || [llength [lindex $lane_figures 0]] < 5}] \
+  "core_clk figures missing in $clock_file"
 
-# The lane's earliest and latest sink after its pin, at the pin's transition,
-# interpolated between the figures (extrapolated beyond the last two).
+# The lane's earliest and latest late arrival and its earliest early arrival
+# after its pin, at the pin's transition, interpolated between the figures
+# (extrapolated beyond the last two).
 proc lane_internal {transition} {
   global lane_figures
   set index 0
   while {$index < [llength $lane_figures] - 2 && $transition > [lindex $lane_figures [expr {$index + 1}] 0]} {
     incr index
   }
-  lassign [lindex $lane_figures $index] t0 n0 low0 high0
-  lassign [lindex $lane_figures [expr {$index + 1}] ] t1 n1 low1 high1
+  lassign [lindex $lane_figures $index] t0 n0 low0 high0 early0
+  lassign [lindex $lane_figures [expr {$index + 1}] ] t1 n1 low1 high1 early1
   set f [expr {($transition - $t0) / double($t1 - $t0)}]
-  list [expr {$low0 + $f * ($low1 - $low0)}] [expr {$high0 + $f * ($high1 - $high0)}]
+  list [expr {$low0 + $f * ($low1 - $low0)}] [expr {$high0 + $f * ($high1 - $high0)}] \
+    [expr {$early0 + $f * ($early1 - $early0)}]
 }
 
 stop_on [expr {[llength $lane_clock_pins] != 8}] "[llength $lane_clock_pins] lane core_clk pins, not 8"
@@ -146,24 +149,29 @@ foreach iterm [$trunk_net getITerms] {
 set controller_pin [[[lindex $controller_pins 0] getInst] getName]/[[[lindex $controller_pins 0] getMTerm] getName]
 
 # Late arrivals of the top's registers and register files at the balance
-# corner, by pin name, in ps. They are read from core_clk's own paths, as
+# corner, by pin name, in ps, and the earliest early arrival among them
+# (top_early). They are read from core_clk's own paths, as
 # scripts/clock_tree.tcl reads them; lockup latches are left out as there.
 set unreached 0
 proc top_arrivals {} {
   global balance_corner
   sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set values {}
+  set ::top_early 1e9
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set name [get_full_name $pin]
     if {[string match u_lane* $name] || [string match *lockup* $name]} {
       continue
     }
-    set value [clock_arrival_at $pin core_clk $balance_corner]
-    if {$value eq ""} {
+    set value [clock_arrival_at $pin core_clk $balance_corner max]
+    set early [clock_arrival_at $pin core_clk $balance_corner min]
+    if {$value eq "" || $early eq ""} {
       incr ::unreached
       continue
     }
     dict set values $name [expr {$value * 1e12}]
+    set ::top_early [expr {min($::top_early, $early * 1e12)}]
     set ::top_pin_objects($name) $pin
   }
   stop_on [expr {[dict size $values] == 0}] "core_clk reaches none of the top's registers"
@@ -293,38 +301,60 @@ if {$late_after > $late_before + 0.5} {
 }
 
 # LANE OFFSET
-# Each lane pin's target arrival puts the lane's earliest sink as far before
-# the top's latest register as the lane's latest sink comes after the top's
-# earliest one. A pad buffer moves a net by 21 to 32 ps at the least (run 28's
-# placement), too coarse for the 10 ps or so that was needed, so the lanes
-# are moved by the size of the branch's buffers, from the root buffer for
-# all lanes down to each buffer that drives two lane pins. Where the
-# lanes come late, a pad goes ahead of the top's controller first, and where
-# they come more than 15 ps early, a pad in front of each lane pin.
+# Each lane is placed so that its two pairings with the top come out equal:
+# the top's latest late arrival against the lane's earliest early one, and
+# the lane's latest late arrival against the top's earliest early one. The
+# sizes were first chosen by the lanes' offset in late arrivals alone, which
+# read the lane-against-top pairing 2.6 ps worse in flat timing than that
+# model (run 29's tree). A pad buffer moves a net by 21 to 32 ps at the
+# least (run 28's placement), too coarse for the 10 ps or so that was
+# needed, so the lanes are moved by the sizes of the branch's buffers, from
+# the root down. Where the lanes come late, a pad goes ahead of the top's
+# controller first, and where they come more than 15 ps early, a pad in
+# front of each lane pin.
 set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set size_masters [concat $pad_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
 
-proc pin_arrival {lane} {
-  get_property [get_pins $lane/core_clk] arrival_max_rise
+# The arrival property brings the timer up to date at the pin first; the
+# paths themselves are then read for core_clk at the balance corner.
+proc pin_arrival {lane {side max}} {
+  global balance_corner
+  set pin [get_pins $lane/core_clk]
+  get_property $pin arrival_${side}_rise
+  set value [clock_arrival_at $pin core_clk $balance_corner $side]
+  stop_on [expr {$value eq ""}] "core_clk does not reach $lane/core_clk at $balance_corner"
+  expr {$value * 1e12}
 }
 
 # The top's registers do not move with the lane branch, so their range is
 # read again only after a change ahead of the top's controller.
 proc update_top_range {} {
-  global top_low top_high
+  global top_low top_high top_early_low
   lassign [top_range] top_low top_high
+  set top_early_low $::top_early
 }
 update_top_range
 
-proc lane_target {lane} {
-  global top_low top_high
-  lassign [lane_internal [get_property [get_pins $lane/core_clk] slew_max]] low high
-  expr {($top_low + $top_high - $low - $high) / 2.0}
+# The two pairings across the levels for one lane, without common-path
+# credit, which is the same for both: the top's latest late arrival against
+# the lane's earliest early one, and the lane's latest late arrival against
+# the top's earliest early one. Their difference is how far the lane is off
+# its place: positive where it is early.
+proc lane_pairs {lane} {
+  global top_high top_early_low
+  lassign [lane_internal [get_property [get_pins $lane/core_clk] slew_max]] low high early
+  list [expr {$top_high - [pin_arrival $lane min] - $early}] \
+    [expr {[pin_arrival $lane max] + $high - $top_early_low}]
 }
 
 proc lane_need {lane} {
-  expr {[lane_target $lane] - [pin_arrival $lane]}
+  lassign [lane_pairs $lane] top_lane lane_top
+  expr {($top_lane - $lane_top) / 2.0}
+}
+
+proc lane_worst {lane} {
+  tcl::mathfunc::max {*}[lane_pairs $lane]
 }
 
 proc lane_names {} {
@@ -364,30 +394,24 @@ proc best_pads {delays need} {
   return $best
 }
 
-# Sizes a branch buffer to the master that leaves the least error over the
-# lanes it drives: the largest distance from target, or the mean when asked.
-proc size_branch {inst lanes use_mean} {
+# Sizes a branch buffer to the master that leaves the least worst pairing
+# over the lanes it drives.
+proc size_branch {inst lanes} {
   global size_masters
   set best ""
-  set best_error 1e9
+  set best_worst 1e9
   foreach master $size_masters {
     $inst swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set errors [lmap lane $lanes {lane_need $lane}]
-    if {$use_mean} {
-      set error [expr {abs([tcl::mathop::+ {*}$errors] / [llength $errors])}]
-    } else {
-      set error [tcl::mathfunc::max {*}[lmap one $errors {expr {abs($one)}}]]
-    }
-    if {$error < $best_error - 0.1} {
+    set worst [tcl::mathfunc::max {*}[lmap lane $lanes {lane_worst $lane}]]
+    if {$worst < $best_worst - 0.1} {
       set best $master
-      set best_error $error
+      set best_worst $worst
     }
   }
   $inst swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  puts [format "cts: %s sized to %s, %s %.1f ps from target" [$inst getName] $best \
-    [expr {$use_mean ? "lanes on average" : "its lanes at most"}] $best_error]
+  puts [format "cts: %s sized to %s, worst pairing of its lanes %.1f ps" [$inst getName] $best $best_worst]
 }
 
 proc lanes_lead {} {
@@ -470,19 +494,18 @@ proc lanes_below {net} {
   return $lanes
 }
 
-# The branch's buffers from the root down, the root for the lanes' mean and
-# each other buffer for the farthest of the lanes below it. The larger
+# The branch's buffers from the root down, each for the worst pairing of the
+# lanes below it. The larger
 # masters (BUFx16f, BUFx24) let a level come earlier than with BUFx12f.
 for {set index 1} {$index <= $branch_buffers} {incr index} {
   set inst [$block findInst lane_clkbuf_$index]
-  size_branch $inst [lanes_below [[$inst findITerm Y] getNet]] [expr {$index == 1}]
+  size_branch $inst [lanes_below [[$inst findITerm Y] getNet]]
 }
 
 foreach lane [lane_names] {
-  lassign [lane_internal [get_property [get_pins $lane/core_clk] slew_max]] low high
-  set arrival [pin_arrival $lane]
-  puts [format "cts: %s core_clk pin at %.1f ps (target %.1f ps), sinks about %.1f to %.1f ps, top registers %.1f to %.1f ps" \
-    $lane $arrival [lane_target $lane] [expr {$arrival + $low}] [expr {$arrival + $high}] $top_low $top_high]
+  lassign [lane_pairs $lane] top_lane lane_top
+  puts [format "cts: %s core_clk pin at %.1f ps late, %.1f ps early; top's latest against its earliest %.1f ps, its latest against the top's earliest %.1f ps (no credit)" \
+    $lane [pin_arrival $lane max] [pin_arrival $lane min] $top_lane $lane_top]
 }
 detailed_placement
 estimate_parasitics -placement

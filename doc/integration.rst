@@ -8,10 +8,12 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The block is not signed off. The lane passes its whole sign-off run, and
-the top passes every check of ``signoff`` on run 28, the first build of
-both levels from an empty build folder. The core clock's skew across the
-hierarchy misses its limit. What this leaves open is listed at the end.
+The block is not signed off. The lane passes its whole sign-off run. The
+top passed every check of ``signoff`` on run 28; on run 29, the latest
+build of both levels from an empty build folder, it misses the slew limit
+at one pin (325.5 ps against 320 ps). The core clock's skew across the
+hierarchy misses its limit on both runs. What this leaves open is listed at
+the end.
 
 Outline and layers
 ------------------
@@ -104,7 +106,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 28
+Insertion and skew at SS, flat across both levels on run 29
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -115,8 +117,8 @@ Insertion and skew at SS, flat across both levels on run 28
      - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 421.5 and 442.6 ps
-     - 97.2 and 118.3 ps
+     - 413.8 and 434.5 ps
+     - 94.6 and 125.4 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
      - 229.7 and 241.2 ps
@@ -125,8 +127,9 @@ Insertion and skew at SS, flat across both levels on run 28
 
 The skew without derate still takes the early side at the low end of the
 Liberty pin capacitance ranges. The lanes' and the top's registers share
-only the clock port, so derate and that range count in full on both paths.
-The core clock misses its skew limit, so these figures are not final.
+only one buffer at the clock pin, so derate and that range count almost in
+full on both paths. The core clock misses its skew limit, so these figures
+are not final.
 
 Resets
 ------
@@ -463,19 +466,20 @@ Points to note:
   installation's ``sdc.tcl`` for the mean clock arrival of the port budgets,
   so the hand-off SDC is the one the timer wrote after reading them on the
   final database, with those budgets as numbers.
-- ``make signoff`` builds these views as its last step. In run 28 it wrote
-  all 14 views of each level into ``build/handoff``, and the Liberty views
+- ``make signoff`` builds these views as its last step. In runs 28 and 29
+  it wrote all 14 views of each level into ``build/handoff``, and the Liberty views
   carry the estimate note. The top is not signed off (see below), so its
   views are for trial integration only.
 
 Not checked
 -----------
 
-- The top is not signed off. On run 28 every ``signoff`` check passes and
-  flat timing meets setup and hold in both modes, worst hold +9.3 ps func
-  FF and +5.4 ps shift FF.
-- The core clock's skew across the hierarchy is 118.3 ps against 100 ps
-  (run 28, OCV and CRPR). Capture between top and lane registers relies on
-  the flat timing.
+- The top is not signed off. On run 29 every ``signoff`` check passes but
+  ``electrical`` (one pin at 325.5 ps against 320 ps at SS, the one load of
+  ``ring_data[137]``), and flat timing meets setup and hold in both modes,
+  worst hold +6.7 ps func FF and +3.9 ps shift FF.
+- The core clock's skew across the hierarchy is 125.4 ps against 100 ps
+  (run 29, OCV and CRPR; run 28 118.3 ps). Capture between top and lane
+  registers relies on the flat timing.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

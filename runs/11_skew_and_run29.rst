@@ -171,3 +171,103 @@ lane 88.4 ps, lane against top 98.9 ps, as in trial v2.
 The lane's release run, ``signoff run signoff/pcs_lane.toml --release`` on
 run 29's lane databases, ended in SIGNOFF PASS, 29 checks
 (``runs/excerpts/run29_pcs_lane_release.txt``).
+
+Run 29's results
+~~~~~~~~~~~~~~~~
+
+The top's ECO split both slew nets (``net4588``, 27 of 53 loads, and
+``ring_data[138]``, its one load, halfway along), added its hold buffers
+(232 cells new, resized or moved), destroyed every signal wire and routed
+from the guides to no marker. GDS, the lane's ``signoff``, the top's
+``signoff`` and the own scripts followed in the same ``make signoff``.
+
+- Lane: SIGNOFF PASS, 28 checks, its figures written to ``runs/signoff.csv``
+  equal to run 28's (the same inputs; the databases were not compared). Its release run passed too (above).
+- Top: **SIGNOFF FAIL**, 28 checks passed and one failed, ``electrical``:
+  ``place5645/A`` at 325.5 ps against 320 ps at SS, in both modes
+  (``runs/excerpts/run29_pcs_top_signoff.txt``). It is the one load of
+  ``ring_data[137]``, which ``u_lane7``'s ring output drives about 100 um
+  west; the ECO's list, read before it routed again, held its neighbour
+  ``ring_data[138]`` at 322.1 ps but not this net, which the new routing
+  took over the limit. Every other check passed: slack in both modes at
+  every corner (setup +16.2 ps func SS, hold +8.1 ps func FF and +2.4 ps
+  shift FF), drc, lvs, routing, clocks (slew 24.7 ps at TT), ir (1.82% /
+  1.83%), power 155.4 mW, mutants, gatesim.
+- Own scripts (``runs/excerpts/run29_pcs_top_own.txt``): flat timing passes
+  in both modes at SS, TT and FF (worst hold +6.7 ps func FF, +3.9 ps shift
+  FF), the 16 Gray buses, SLVT 3.4%, idle standard-cell power 10.4% of the
+  whole block (5.527 of 53.286 mW) and 14.3% of the lane, both estimates,
+  and the scan hops. ``core_clk`` insertion is 434.5 ps and **skew
+  125.4 ps**, against 100 ps.
+
+Run 29's ``runs/signoff.csv`` was not committed: its top figures come from
+a run that failed.
+
+Why the skew grew after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Split by level on the final netlists with ``signoff``'s extraction, the
+pairings are top against lane 69.3 ps and lane against top 125.4 ps, where
+the tree had read 88.4 and 98.9 ps: the lanes came out about 28 ps late
+against the top. Arrivals at SS, late, at the tree (placement estimate,
+clock wires at M5's resistance) and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - tree ps
+     - routed ps
+   * - ``core_trunk_1/Y``
+     - 35.8
+     - 32.4
+   * - ``lane_clkbuf_1/Y``
+     - 93.9
+     - 85.4
+   * - lane controllers' clock inputs (lanes 0, 2, 5)
+     - 201.3, 201.6, 201.3
+     - 199.0, 201.1, 193.4
+   * - top controller's clock input
+     - 60.4
+     - 55.3
+   * - top controller's output (``u_clock_or/Y``)
+     - 151.2
+     - 129.3
+   * - port 2's gate output
+     - 243.1
+     - 216.0
+   * - top's earliest register (``u_port2.u_input0.input_data_q[12]``)
+     - 389.8
+     - 359.8
+   * - top's latest register (``u_port0.u_merge.wait_count_q[6]``)
+     - 435.4
+     - 412.1
+   * - ``u_lane2/u_buffer_low.u_macro/rclk``
+     - 435.3
+     - 434.5
+
+The lane pins came where the tree step put them, but the top's tree after
+its controller came 22 to 30 ps earlier once routed: most of it between the
+controller's clock input and its output net, which drives the top's tree
+across the band, 90.8 ps estimated against 74.0 ps routed. The placement
+estimate of those long clock nets is too slow for the top, and not for the
+lane branch, so a balance made at the tree cannot hold to a few ps. Run 28's
+figure moved the way a faster routed top tree would move it (123.3 ps at the
+tree, 118.3 ps routed, with the top's latest register binding then); its
+arrivals were not read.
+
+Open after run 29
+~~~~~~~~~~~~~~~~~
+
+- Skew: the lane offset has to be set on the routed tree, or the tree step
+  has to estimate the top's clock nets as they are routed. The offset moves
+  only the branch's buffers and the pad ahead of the controller, a handful
+  of cells, which an ECO on the routed database can size with the extracted
+  parasitics before the hold repair. Commit ``28cadb8`` (the pairings as the
+  objective, trial v4) is in the flow for the next run; it does not address
+  the routed shift.
+- Slew: the ECO's list of nets to split is read before the ECO routes every
+  net again, so a net a few ps under the limit can end over it. The list
+  needs a margin that survives the new routing, as the hold repair has.
+- Neither is a ``tool:`` item. Run 29 was resumed once, so the single
+  uninterrupted ``make signoff`` of issue 9 is still to be run.

@@ -371,6 +371,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass; slew 312 ps
      - 55,315 core, IR 1.83%, skew 118.3 ps; 26 passed in ``make signoff``, SIGNOFF PASS (29) on the rerun
 
+   * - 29
+     - 9930e83
+     - pcs_lane
+     - ``make signoff`` from an empty ``build/``; whole ``signoff`` run and release run
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28), release SIGNOFF PASS (29)
+
+   * - 29
+     - 9930e83, resumed at 02349a5
+     - pcs_top
+     - ``make signoff`` from an empty ``build/``, stopped in the ECO by a script error and resumed; routed, ECO routed from guides, GDS; whole ``signoff`` run and own scripts
+     - 48,099
+     - +16.2 (SS); flat func SS +16.2
+     - 0.0
+     - +2.4 (FF shift); flat +6.7 func FF, +3.9 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass; slew 325.5 ps at one pin
+     - 55,315 core, IR 1.83%, skew 98.9 ps at the tree and 125.4 ps routed; SIGNOFF FAIL (electrical)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -383,5 +407,7 @@ top's tree and global route), ``09_top_routing.rst`` (lane pins off the M6
 pitch, the first whole top sign-off, the hold ECO stage), ``10_closure.rst``
 (third-review faults, the lane's ECO margin and rebuild, the top's lane
 branch and scan clock, pin access at the lanes' edges, the first build from
-an empty folder and the core clock's skew across both levels). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+an empty folder and the core clock's skew across both levels),
+``11_skew_and_run29.rst`` (the skew split by level, the tree step's changes,
+run 29 and why its skew grew after routing). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

@@ -21,26 +21,29 @@ west end.
 
 ## Status
 
-**Not signed off.** The lane is signed off. Every `signoff` check of the
-top passes on run 28, and the core clock's skew across the hierarchy
-misses its limit in the own scripts. Figures below come from run 28, the
-first `make signoff` from a clean clone with an empty `build/` (commit
-`9226a5d`, resumed at `61a0f54`, see runs/10), unless a row names another
-run. The RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
+**Not signed off.** The lane is signed off. The top misses two targets on
+run 29: one pin over the slew limit (`signoff` electrical, a pending row)
+and the core clock's skew across the hierarchy (own script). Figures below
+come from run 29, a `make signoff` from a clean clone with an empty
+`build/` (commit `9930e83`, resumed once at `02349a5` after a script stop
+in the top's ECO, see runs/11), unless a row names another run. The RTL is
+that of commit `cc0710c` (top) and `3f73a7d` (lane). The flow has changed
+since run 29 in the tree step only (commit `28cadb8`, not yet run to the
+end).
 
-- Lane: **SIGNOFF PASS**, 27 checks (`runs/excerpts/run28_pcs_lane_signoff.txt`),
-  with the figures of run 26.
-- Top: routed with no marker after its hold ECO (every net routed again from
-  its guides, commit `61a0f54`) and streamed to GDS. Its `signoff` run in
-  `make signoff` passed 26 checks, slack in both modes at every corner,
-  drc, lvs, routing, clocks, electrical (worst slew 312 ps) and ir (1.82% /
-  1.83%) among them, and failed only on three pending rows under which
-  nothing failed any more (`runs/excerpts/run28_pcs_top_signoff.txt`).
-  The same run repeated by hand on the same databases with those rows
-  removed ends in **SIGNOFF PASS**, 29 checks, the record among them
+- Lane: **SIGNOFF PASS**, 28 checks in `make signoff`, and its release run
+  (`signoff run --release`) **SIGNOFF PASS**, 29 checks
+  (`runs/excerpts/run29_pcs_lane_release.txt`).
+- Top: routed with no marker after its hold ECO and streamed to GDS. Its
+  `signoff` run passed 28 checks (slack in both modes at every corner,
+  drc, lvs, routing, clocks, ir, power, mutants and gatesim among them) and
+  failed `electrical`: `place5645/A` at 325.5 ps against 320 ps at SS
+  (`runs/excerpts/run29_pcs_top_signoff.txt`). Run 28's top, with the older
+  tree, had ended in **SIGNOFF PASS**, 29 checks, on a rerun by hand
   (`runs/excerpts/run28_pcs_top_signoff_rerun.txt`).
 - Own scripts: all pass except the core clock's skew across the hierarchy,
-  118.3 ps against 100 ps (`runs/excerpts/run28_pcs_top_own.txt`).
+  125.4 ps against 100 ps (`runs/excerpts/run29_pcs_top_own.txt`; run 28
+  read 118.3 ps).
 - The whole `make signoff` therefore still fails. Release 1.0 is not
   declared.
 
@@ -64,23 +67,23 @@ run. The RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
 | lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
-| top `signoff` checks | every check passes | 26 passed; the run failed only on three stale pending rows, since removed | run 28 |
-| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on the rerun by hand; `make signoff` step failed on the stale rows | run 28 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +9.3 / +164.2 / +223.6 ps, hold +25.4 / +16.3 / +9.3 ps | `signoff` slack, run 28 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +324.6 / +495.3 / +587.4 ps, hold +25.4 / +15.6 / +5.4 ps | `signoff` slack, run 28 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass, worst hold +9.3 ps func FF, +5.4 ps shift FF | `scripts/flat_timing.tcl`, run 28 |
-| top slew | <= 320 ps | 312 ps at SS, 280 ps at FF | `signoff` electrical, run 28 |
-| top clock slew at TT | <= 60 ps | 24.1 ps | `signoff` clocks, run 28 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 28 |
-| top IR drop | <= 2.2% | 1.82% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 28 |
-| top power, workload at SS | reported | 155.2 mW, estimate | `signoff` power, run 28 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 442.6 ps, **skew 118.3 ps** | `scripts/clock_tree.tcl`, run 28 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 28 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 77.8 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 28 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.504 of 53.082 mW), estimate | `scripts/idle_power.tcl`, run 28 |
-| SLVT share | <= 28% | 3.3% with the lanes | `scripts/slvt_share.tcl`, run 28 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 28 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 28 |
+| top `signoff` checks | every check passes | 28 passed, electrical failed (one pin, 325.5 ps) | run 29 |
+| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (electrical); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 29 and 28 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +16.2 / +168.4 / +225.2 ps, hold +26.4 / +16.2 / +8.1 ps | `signoff` slack, run 29 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +329.3 / +499.0 / +590.8 ps, hold +26.4 / +16.2 / +2.4 ps | `signoff` slack, run 29 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass, worst hold +6.7 ps func FF, +3.9 ps shift FF | `scripts/flat_timing.tcl`, run 29 |
+| top slew | <= 320 ps | **325.5 ps** at SS (`place5645/A`, one pin), 302.5 ps at FF | `signoff` electrical, run 29 |
+| top clock slew at TT | <= 60 ps | 24.7 ps | `signoff` clocks, run 29 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 29 |
+| top IR drop | <= 2.2% | 1.82% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 29 |
+| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 29 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 434.5 ps, **skew 125.4 ps** (run 28: 118.3 ps) | `scripts/clock_tree.tcl`, run 29 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 29 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 77.0 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 29 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.527 of 53.286 mW), estimate | `scripts/idle_power.tcl`, run 29 |
+| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.4%) | `scripts/slvt_share.tcl`, run 29 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 29 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 29 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -89,22 +92,30 @@ size.
 
 ## Open
 
-- core_clk skew across the hierarchy, 118.3 ps against 100 ps (run 28).
-  The lanes' registers and the top's share only the clock port, so the 5%
-  derate and the low end of the Liberty pin capacitance range on the early
-  side take about 64 ps of the 100 ps. The lane branch (run 25, 128.8 ps)
-  and its padding (run 26, 115.3 ps) are in the flow; a buffer at the clock
-  pin shared by both levels with the latest top leaves moved up one level
-  gave 106.9 ps as a trial on run 28's tree and is not in the flow (runs/10).
-- No `make signoff` has passed end to end. Run 28 (clean clone, empty
-  `build/`) was stopped once by the out-of-memory killer in the top's ECO
-  and resumed in the same folder with the ECO of commit `61a0f54`; its
-  top `signoff` step failed only on three stale pending rows, removed since,
-  and the skew above fails the own scripts. On this machine the run took
-  20 minutes for the lane and its views, 1 hour 41 minutes for the top
-  through detailed routing, 52 for the ECO as it now runs and 4 for the
-  GDS, then 6 minutes of lane `signoff`, 26 of top `signoff`, 20 of own
-  scripts and 21 for scan shift, four-state check and hand-off views. Release 1.0 is not declared.
+- core_clk skew across the hierarchy, 125.4 ps against 100 ps (run 29; run
+  28 read 118.3 ps). The lanes' registers and the top's share only a
+  buffer at the clock pin, so the 5% derate and the low end of the Liberty
+  pin capacitance range on the early side take about 60 ps of the 100 ps.
+  Run 29's tree step (shared pin buffer, the top's latest leaf moved up,
+  its earliest leaves padded, the lanes placed between the top's extremes)
+  read 98.9 ps before routing; routed, the top's tree came 22 to 30 ps
+  earlier than its placement estimate while the lane pins did not move,
+  and the lanes' latest sinks bind against the top's earliest register
+  (runs/11). The lane offset must be set on the routed tree. Commit
+  `28cadb8` (trial: 94.0 ps before routing) is in the flow and has not
+  been run to the end.
+- Slew at the top: one pin, 325.5 ps against 320 ps at SS (run 29,
+  pending row `pcs_top:electrical:slew/*`). The hold ECO chooses the nets
+  to split before it routes every net again; the list needs a margin that
+  survives the new routing.
+- No `make signoff` has passed end to end, and none has run uninterrupted
+  from a clean clone: run 28 was resumed after the out-of-memory killer,
+  run 29 after a script stop in the top's ECO (fixed in `02349a5`). On
+  this machine run 29 took 25 minutes for the lane and its views, 2 hours
+  for the top through detailed routing (the tree step about 30 minutes of
+  it), about 55 minutes for the ECO, then the GDS, 6 minutes of lane
+  `signoff`, 26 of top `signoff`, about 15 of own scripts and 20 for scan
+  shift, four-state check and hand-off views. Release 1.0 is not declared.
 - The top's routing sessions need about 31 GB. Two at once on this 47 GB
   machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25

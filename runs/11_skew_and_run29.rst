@@ -200,6 +200,15 @@ from the guides to no marker. GDS, the lane's ``signoff``, the top's
   and the scan hops. ``core_clk`` insertion is 434.5 ps and **skew
   125.4 ps**, against 100 ps.
 
+``make scan-final`` shifted every chain of the final netlists (the lane
+alone; the top's 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9
+lockup latches), ``make xcheck`` passed, and ``make handoff`` wrote all 14
+views of each level. ``make signoff`` ended with exit status 2, its top
+``signoff`` step and own scripts failed as above. The resumed part took
+2 h 2 min: the ECO with its extraction about 55 minutes, then GDS, 6
+minutes of lane ``signoff``, 26 of top ``signoff``, about 15 of own scripts
+and 20 for scan shift, four-state check and hand-off views.
+
 Run 29's ``runs/signoff.csv`` was not committed: its top figures come from
 a run that failed.
 

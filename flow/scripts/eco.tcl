@@ -112,7 +112,17 @@ proc snapshot {block} {
   return [list $nets $insts]
 }
 
-if {$misses == 0 && [llength $slow_pins] == 0} {
+# A level may make changes of its own once the incremental global route has
+# started, ahead of the hold repair (the top trims its core clock against the
+# lanes, eco_top.tcl); level_changes_wanted says whether it has any.
+if {[info procs level_changes] eq ""} {
+  proc level_changes_wanted {} {
+    return 0
+  }
+  proc level_changes {} {}
+}
+
+if {$misses == 0 && [llength $slow_pins] == 0 && ![level_changes_wanted]} {
   puts "eco: no hold miss below $hold_margin ps and no slew miss at any corner, routing kept"
   save_stage 6_route
   write_def $build_dir/6_route.def
@@ -130,6 +140,7 @@ if {$misses == 0 && [llength $slow_pins] == 0} {
 
   global_route -start_incremental
   split_slow_nets $slow_pins
+  level_changes
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -136,14 +136,19 @@ proc ::top_split_slow_nets {pins} {
 # and the new routing can take a load over the limit that passed before it:
 # run 29's place5645/A, the one load of ring_data[137], read 325.5 ps at SS
 # after the ECO against the Liberty limit of 320 ps, which signoff checks.
-# The top's list therefore takes every load within eco_slew_margin of the
-# limit, read with the design's limit lowered by as much and set back to the
+# On run 29's routed database that load read 284.9 ps before the ECO, and
+# 323.3 ps after a trial ECO with a margin of 15 ps, so the routing from the
+# guides can add 40 ps to a long net with one load. The top's list
+# therefore takes every load within eco_slew_margin (40 ps) of the limit
+# (8 nets on run 29's routed database: net4588, net4708, net4500, _11761_
+# and ring_data[137], [138], [139] and [142]),
+# read with the design's limit lowered by as much and set back to the
 # Liberty limit after. Only the standard cells' pins are taken: a lane's and
 # a register file's pins keep their own Liberty limits, which the lowered
 # design limit would replace in this reading (the lanes' test_mode pins,
 # 342 to 624 ps on run 29's routed top, are within theirs).
 set eco_slew_limit 320.0
-set eco_slew_margin 15.0
+set eco_slew_margin 40.0
 proc ::top_slew_violators {} {
   set_max_transition [expr {$::eco_slew_limit - $::eco_slew_margin}] [current_design]
   utl::teeStringBegin

@@ -395,6 +395,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass; slew 325.5 ps at one pin
      - 55,315 core, IR 1.83%, skew 98.9 ps at the tree and 125.4 ps routed; SIGNOFF FAIL (electrical)
 
+   * - 30
+     - 557d6cf
+     - pcs_lane
+     - ``make signoff`` from an empty ``build/``; whole ``signoff`` run
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28)
+
+   * - 30
+     - 557d6cf, at fbd8d13 from the top's ECO on
+     - pcs_top
+     - ``make signoff`` from an empty ``build/``, not stopped; routed, ECO with the core clock trim, routed from guides, GDS; whole ``signoff`` run and own scripts
+     - 48,099
+     - +19.3 (SS); flat func SS +19.3
+     - 0.0
+     - -1.0 (FF shift, one scan hop); flat -4.3 func FF, -1.0 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass; slew passes
+     - 55,315 core, skew 102.3 ps routed; SIGNOFF FAIL (slack; electrical on a stale pending row)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -409,5 +433,6 @@ pitch, the first whole top sign-off, the hold ECO stage), ``10_closure.rst``
 branch and scan clock, pin access at the lanes' edges, the first build from
 an empty folder and the core clock's skew across both levels),
 ``11_skew_and_run29.rst`` (the skew split by level, the tree step's changes,
-run 29 and why its skew grew after routing). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
+(the core clock trimmed on the routed top, the ECO's slew margin, run 30). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

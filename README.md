@@ -12,38 +12,40 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 28" width="480">
+<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 30" width="480">
 
-The picture is the routed top of run 28 (429.4 by 133.9 um die): the eight
+The picture is the routed top of run 30 (429.4 by 133.9 um die, scaled down from the flow's 6_final.png): the eight
 lanes in a row along the south edge, the four ports' staging buffers upright
 above them, the switch ports along the north edge and the ring master at the
 west end.
 
 ## Status
 
-**Not signed off.** The lane is signed off. The top misses two targets on
-run 29: one pin over the slew limit (`signoff` electrical, a pending row)
-and the core clock's skew across the hierarchy (own script). Figures below
-come from run 29, a `make signoff` from a clean clone with an empty
-`build/` (commit `9930e83`, resumed once at `02349a5` after a script stop
-in the top's ECO, see runs/11), unless a row names another run. The RTL is
-that of commit `cc0710c` (top) and `3f73a7d` (lane). The flow has changed
-since run 29 in the tree step only (commit `28cadb8`, not yet run to the
-end).
+**Not signed off.** The lane is signed off. The top misses three targets on
+run 30: one shift-mode hold endpoint at FF in `signoff` (-1.0 ps, a pending
+row), hold at FF in the own flat timing across both netlists (-4.3 ps) and
+the core clock's skew across the hierarchy (102.3 ps against 100 ps, own
+script). Figures below come from run 30, a `make signoff` from a clean
+clone with an empty `build/` that was not stopped (commit `557d6cf`; the
+clone took `fbd8d13`, which changes only the top's ECO script, before the
+top's ECO stage began, see runs/12), unless a row names another run. The
+RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
 
-- Lane: **SIGNOFF PASS**, 28 checks in `make signoff`, and its release run
-  (`signoff run --release`) **SIGNOFF PASS**, 29 checks
+- Lane: **SIGNOFF PASS**, 28 checks in run 30's `make signoff`; its release
+  run on run 29's identical inputs, **SIGNOFF PASS**, 29 checks
   (`runs/excerpts/run29_pcs_lane_release.txt`).
 - Top: routed with no marker after its hold ECO and streamed to GDS. Its
-  `signoff` run passed 28 checks (slack in both modes at every corner,
-  drc, lvs, routing, clocks, ir, power, mutants and gatesim among them) and
-  failed `electrical`: `place5645/A` at 325.5 ps against 320 ps at SS
-  (`runs/excerpts/run29_pcs_top_signoff.txt`). Run 28's top, with the older
+  `signoff` run passed 27 checks (setup in both modes at every corner, hold
+  in func mode, drc, lvs, routing, clocks, ir, power, mutants and gatesim
+  among them) and failed `slack` on one endpoint (hold, shift, FF, -1.0 ps)
+  and `electrical` only on the slew pending row of run 29, which nothing
+  failed under any more and which is removed
+  (`runs/excerpts/run30_pcs_top_signoff.txt`). Run 28's top, with the older
   tree, had ended in **SIGNOFF PASS**, 29 checks, on a rerun by hand
   (`runs/excerpts/run28_pcs_top_signoff_rerun.txt`).
-- Own scripts: all pass except the core clock's skew across the hierarchy,
-  125.4 ps against 100 ps (`runs/excerpts/run29_pcs_top_own.txt`; run 28
-  read 118.3 ps).
+- Own scripts (`runs/excerpts/run30_pcs_top_own.txt`): the core clock's
+  skew 102.3 ps (run 29: 125.4 ps) and flat timing (hold -4.3 ps func FF,
+  -0.0 ps func TT, -1.0 ps shift FF) fail; the rest pass.
 - The whole `make signoff` therefore still fails. Release 1.0 is not
   declared.
 
@@ -67,23 +69,23 @@ end).
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
 | lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
-| top `signoff` checks | every check passes | 28 passed, electrical failed (one pin, 325.5 ps) | run 29 |
-| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (electrical); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 29 and 28 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +16.2 / +168.4 / +225.2 ps, hold +26.4 / +16.2 / +8.1 ps | `signoff` slack, run 29 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +329.3 / +499.0 / +590.8 ps, hold +26.4 / +16.2 / +2.4 ps | `signoff` slack, run 29 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass, worst hold +6.7 ps func FF, +3.9 ps shift FF | `scripts/flat_timing.tcl`, run 29 |
-| top slew | <= 320 ps | **325.5 ps** at SS (`place5645/A`, one pin), 302.5 ps at FF | `signoff` electrical, run 29 |
+| top `signoff` checks | every check passes | 27 passed; slack failed (one shift hold endpoint at FF, -1.0 ps), electrical failed on a stale pending row only | run 30 |
+| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 30 and 28 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +19.3 / +164.7 / +223.2 ps, hold +25.3 / +15.7 / +7.5 ps | `signoff` slack, run 30 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +313.0 / +485.7 / +554.9 ps, hold +25.3 / +10.3 / **-1.0 ps** (one scan hop) | `signoff` slack, run 30 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | **fail**: hold -4.3 ps func FF (56 endpoints, lane outputs into the top), -0.0 ps func TT, -1.0 ps shift FF; setup passes | `scripts/flat_timing.tcl`, run 30 |
+| top slew | <= 320 ps | pass (run 29: 325.5 ps at one pin) | `signoff` electrical, run 30 |
 | top clock slew at TT | <= 60 ps | 24.7 ps | `signoff` clocks, run 29 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 29 |
-| top IR drop | <= 2.2% | 1.82% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 29 |
-| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 29 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 434.5 ps, **skew 125.4 ps** (run 28: 118.3 ps) | `scripts/clock_tree.tcl`, run 29 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 29 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 77.0 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 29 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.527 of 53.286 mW), estimate | `scripts/idle_power.tcl`, run 29 |
-| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.4%) | `scripts/slvt_share.tcl`, run 29 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 29 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 29 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 30 |
+| top IR drop | <= 2.2% | 1.83% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 30 |
+| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 30 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.2 ps, **skew 102.3 ps** (run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 30 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 30 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 30 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.537 of 53.294 mW), estimate | `scripts/idle_power.tcl`, run 30 |
+| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.3%) | `scripts/slvt_share.tcl`, run 30 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 30 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 30 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -92,30 +94,32 @@ size.
 
 ## Open
 
-- core_clk skew across the hierarchy, 125.4 ps against 100 ps (run 29; run
-  28 read 118.3 ps). The lanes' registers and the top's share only a
-  buffer at the clock pin, so the 5% derate and the low end of the Liberty
-  pin capacitance range on the early side take about 60 ps of the 100 ps.
-  Run 29's tree step (shared pin buffer, the top's latest leaf moved up,
-  its earliest leaves padded, the lanes placed between the top's extremes)
-  read 98.9 ps before routing; routed, the top's tree came 22 to 30 ps
-  earlier than its placement estimate while the lane pins did not move,
-  and the lanes' latest sinks bind against the top's earliest register
-  (runs/11). The lane offset must be set on the routed tree. Commit
-  `28cadb8` (trial: 94.0 ps before routing) is in the flow and has not
-  been run to the end.
-- Slew at the top: one pin, 325.5 ps against 320 ps at SS (run 29,
-  pending row `pcs_top:electrical:slew/*`). The hold ECO chooses the nets
-  to split before it routes every net again; the list needs a margin that
-  survives the new routing.
-- No `make signoff` has passed end to end, and none has run uninterrupted
-  from a clean clone: run 28 was resumed after the out-of-memory killer,
-  run 29 after a script stop in the top's ECO (fixed in `02349a5`). On
-  this machine run 29 took 25 minutes for the lane and its views, 2 hours
-  for the top through detailed routing (the tree step about 30 minutes of
-  it), about 55 minutes for the ECO, then the GDS, 6 minutes of lane
-  `signoff`, 26 of top `signoff`, about 15 of own scripts and 20 for scan
-  shift, four-state check and hand-off views. Release 1.0 is not declared.
+- Hold at the top after the ECO (run 30): one scan hop in shift mode at FF,
+  -1.0 ps in `signoff` (`u_ring_master.ring_out_data[0]` to
+  `u_port0.u_records0.payload_n_q[103]/SI`, pending row
+  `pcs_top:slack:hold/shift/FF_shift`), and in the own flat timing -4.3 ps
+  at 56 endpoints in func mode at FF, on paths from the lanes' outputs into
+  the top's input registers, where `signoff` on the lane views reads
+  +7.5 ps (pending row `flat_timing`). The ECO repairs hold on the flow's
+  constraints with `scan_en` free and on the lane views with a 10 ps
+  margin: it needs the shift SDC's view of the scan hops, and a margin on
+  the paths from the lanes that covers the flat reading (runs/12).
+- core_clk skew across the hierarchy, 102.3 ps against 100 ps (run 30; run
+  29 read 125.4 ps). The top's ECO now trims the core clock on the routed
+  database (a pad ahead of the top's controller and the lane branch's
+  sizes, chosen on the extracted parasitics), which balanced the two cross
+  pairings to 102.3 and 100.4 ps; their sum is the two levels' own spreads
+  with OCV. The top's latest registers (two leaves of port 0's merge) and
+  the lanes' register-file read clocks are what is left to bring in
+  (runs/12).
+- No `make signoff` has passed end to end. Run 30 ran uninterrupted from a
+  clean clone (its clone took one commit that changes only the top's ECO
+  script before that stage began). On this machine it took 18 minutes for
+  the lane and its views, 2 hours 33 minutes more for the top through its
+  ECO, then the GDS, 6 minutes of lane `signoff`, about 37 of top
+  `signoff`, about 25 of own scripts and 15 for scan shift, four-state
+  check and hand-off views: 4 hours 10 minutes in all. Release 1.0 is not
+  declared.
 - The top's routing sessions need about 31 GB. Two at once on this 47 GB
   machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25

@@ -9,11 +9,11 @@ floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
 The block is not signed off. The lane passes its whole sign-off run. The
-top passed every check of ``signoff`` on run 28; on run 29, the latest
-build of both levels from an empty build folder, it misses the slew limit
-at one pin (325.5 ps against 320 ps). The core clock's skew across the
-hierarchy misses its limit on both runs. What this leaves open is listed at
-the end.
+top passed every check of ``signoff`` on run 28; on run 30, the latest
+build of both levels from an empty build folder, it misses hold by 1.0 ps
+at one scan hop in shift mode at FF. The core clock's skew across the
+hierarchy misses its limit on every run so far (102.3 ps on run 30). What
+this leaves open is listed at the end.
 
 Outline and layers
 ------------------
@@ -106,7 +106,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 29
+Insertion and skew at SS, flat across both levels on run 30
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -117,8 +117,8 @@ Insertion and skew at SS, flat across both levels on run 29
      - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 413.8 and 434.5 ps
-     - 94.6 and 125.4 ps
+     - 417.4 and 438.2 ps
+     - 72.1 and 102.3 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
      - 229.7 and 241.2 ps
@@ -474,12 +474,15 @@ Points to note:
 Not checked
 -----------
 
-- The top is not signed off. On run 29 every ``signoff`` check passes but
-  ``electrical`` (one pin at 325.5 ps against 320 ps at SS, the one load of
-  ``ring_data[137]``), and flat timing meets setup and hold in both modes,
-  worst hold +6.7 ps func FF and +3.9 ps shift FF.
-- The core clock's skew across the hierarchy is 125.4 ps against 100 ps
-  (run 29, OCV and CRPR; run 28 118.3 ps). Capture between top and lane
-  registers relies on the flat timing.
+- The top is not signed off. On run 30 every ``signoff`` check passes but
+  ``slack`` (hold -1.0 ps in shift mode at FF at one scan hop,
+  ``u_ring_master.ring_out_data[0]`` to
+  ``u_port0.u_records0.payload_n_q[103]/SI``). Flat timing across both
+  netlists misses hold at FF: -4.3 ps at 56 endpoints in func mode, on paths
+  from the lanes' outputs into the top's input registers, which the lane
+  views read at +7.5 ps, and -1.0 ps at the same scan hop in shift mode.
+- The core clock's skew across the hierarchy is 102.3 ps against 100 ps
+  (run 30, OCV and CRPR; run 29 125.4 ps). Capture between top and lane
+  registers relies on the flat timing, which misses hold as above.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

@@ -999,6 +999,14 @@ the tree step (``flow/scripts/cts_lanes.tcl``) therefore:
 Run 29 (commit ``9930e83``) placed the lanes by their offset in late
 arrivals alone; the pairings as the objective came after it (runs/11).
 
+The placement estimate of the top's long clock nets is slower than their
+routing (run 29: the top's tree 22 to 30 ps earlier once routed, the lane
+pins where placed), so from run 30 the top's hold ECO reads the same
+pairings again on the routed database with its extracted parasitics,
+before it repairs hold, and sets the lane offset there: a pad ahead of the
+top's controller, the sizes of the pads there and of the branch's buffers
+(``flow/scripts/eco_top.tcl``, runs/12).
+
 Until run 28 the lanes were placed by their mean insertion against the mean
 of the top's registers, and neither the shared buffer nor the leaf moves
 were in the flow.

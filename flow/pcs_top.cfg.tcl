@@ -54,7 +54,12 @@ set max_route_layer M7
 set route_hold_repair 1
 # Flat timing reads hold 4 to 6 ps below the level alone. A margin of 15 ps put
 # 580 buffers into the routed lane, whose routing then did not converge (run 14).
-set eco_hold_margin 10                ;# hold ECO on the routed database, in ps
+# Run 30's ECO at a margin of 10 ps left FF hold at +7.3 ps on its estimate of
+# the new nets, and the routing and extraction after it took the scan path
+# u_ring_master.ring_out_data[0] to u_port0.u_records0.payload_n_q[103]/SI to
+# -0.8 ps in the flow's own timing (-1.0 ps in signoff, shift mode): about
+# 8 ps lost after the repair. The top's margin is therefore 20 ps.
+set eco_hold_margin 20                ;# hold ECO on the routed database, in ps
 set route_hold_limit -10                ;# detailed routing starts only near hold closure
 
 # SCAN

@@ -10,9 +10,32 @@ proc repair_timing {args} {
     error "eco_top: repair_timing is expected as eco.tcl calls it, with -hold, a margin and a buffer share"
   }
   est::set_parasitics_src placement
+  # The lanes' launch, read early. On run 30's routed top, flat timing
+  # (scripts/flat_timing.tcl) read hold -4.3 ps at FF from u_lane5/out_data[3]
+  # to u_port2.u_input1.input_data_q[3], where signoff on the lanes' timing
+  # views read +7.5 ps: the views give the lanes' outputs about 12 ps later
+  # than flat timing does. The lanes' timing models carry no derate of their
+  # own (the FF view's arc to out_data[3] at 4 fF, 166.7 ps, is the lane's
+  # nominal path, read on the lane of commit 2f29d9a), so the gap is not a
+  # derate counted twice; it was not traced further. For the repair only,
+  # the lanes' arcs take an early derate of eco_lane_early_derate (0.88, the
+  # SDC's 0.95 less 0.07, about 12 ps of a 165 ps launch), and are set back to
+  # the SDC's early cell derate after it; setup and signoff read the SDC.
+  set lanes [get_cells -quiet u_lane*]
+  stop_on [expr {[llength $lanes] != 8}] "eco_top: [llength $lanes] lane instances, not 8"
+  set channel [open $::env(SDC)]
+  set sdc_text [read $channel]
+  close $channel
+  stop_on [expr {![regexp -line {^set_timing_derate -early ([0-9.]+) -cell_delay\s*$} $sdc_text -> sdc_early]}] \
+    "eco_top: no global early cell derate in $::env(SDC)"
+  set_timing_derate -early $::eco_lane_early_derate -cell_delay $lanes
+  puts "eco_top: lanes' cell arcs at an early derate of $::eco_lane_early_derate for the hold repair"
   rsz::repair_hold 0.0 [sta::time_ui_sta $keys(-hold_margin)] 0 \
     [expr {$keys(-max_buffer_percent) / 100.0}] 10000 -1 0 [info exists flags(-verbose)]
+  set_timing_derate -early $sdc_early -cell_delay $lanes
+  puts "eco_top: lanes' cell arcs back at the SDC's early derate of $sdc_early"
 }
+set eco_lane_early_derate 0.88
 
 # Incremental routing of the ECO did not converge at the top. Run 24 stopped
 # three times on DRT-1231 at one scan enable pin. Runs 27 and 28 met DRT-1231

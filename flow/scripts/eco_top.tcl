@@ -21,7 +21,7 @@ proc repair_timing {args} {
   # the lanes' arcs take an early derate of eco_lane_early_derate (0.88, the
   # SDC's 0.95 less 0.07, about 12 ps of a 165 ps launch), and are set back to
   # the SDC's early cell derate after it; setup and signoff read the SDC.
-  set lanes [get_cells -quiet u_lane*]
+  set lanes [get_cells -quiet -filter {ref_name == pcs_lane} *]
   stop_on [expr {[llength $lanes] != 8}] "eco_top: [llength $lanes] lane instances, not 8"
   set channel [open $::env(SDC)]
   set sdc_text [read $channel]

@@ -58,12 +58,8 @@ set route_hold_repair 1
 # the new nets, and the routing and extraction after it took the scan path
 # u_ring_master.ring_out_data[0] to u_port0.u_records0.payload_n_q[103]/SI to
 # -0.8 ps in the flow's own timing (-1.0 ps in signoff, shift mode): about
-# 8 ps lost after the repair. At 20 ps, run 31's repair found 10,028
-# endpoints below the margin and had reached +9.9 ps after 450 iterations of
-# about 1.4 s, gaining about 1 ps for each 100 at the end: over an hour more
-# to 20 ps, and it was stopped. The top's margin is 14 ps, 6 ps over the loss
-# seen on run 30.
-set eco_hold_margin 14                ;# hold ECO on the routed database, in ps
+# 8 ps lost after the repair. The top's margin is therefore 20 ps.
+set eco_hold_margin 20                ;# hold ECO on the routed database, in ps
 set route_hold_limit -10                ;# detailed routing starts only near hold closure
 
 # SCAN

@@ -54,12 +54,16 @@ set max_route_layer M7
 set route_hold_repair 1
 # Flat timing reads hold 4 to 6 ps below the level alone. A margin of 15 ps put
 # 580 buffers into the routed lane, whose routing then did not converge (run 14).
-# Run 30's ECO at a margin of 10 ps left FF hold at +7.3 ps on its estimate of
-# the new nets, and the routing and extraction after it took the scan path
-# u_ring_master.ring_out_data[0] to u_port0.u_records0.payload_n_q[103]/SI to
-# -0.8 ps in the flow's own timing (-1.0 ps in signoff, shift mode): about
-# 8 ps lost after the repair. The top's margin is therefore 20 ps.
-set eco_hold_margin 20                ;# hold ECO on the routed database, in ps
+# Run 30's ECO repaired hold to its 10 ps margin on its estimate of the new
+# nets, and the routing of every net and the extraction after it took the scan
+# hop u_ring_master.ring_out_data[0] to u_port0.u_records0.payload_n_q[103]/SI
+# to -0.8 ps in the flow's own timing (-1.0 ps in signoff, shift mode): about
+# 11 ps lost. At 20 ps, run 31's repair found 10,028 endpoints below the
+# margin and gained about 1 ps per 100 iterations of 1.4 s past +9.9 ps, over
+# an hour more, and was stopped. At 14 ps (1,994 endpoints, 691 buffers) run
+# 31 closed hold in signoff (worst +4.7 ps, shift FF) and in flat timing
+# (+0.9 ps, func FF), with the lanes read early in the repair (eco_top.tcl).
+set eco_hold_margin 14                ;# hold ECO on the routed database, in ps
 set route_hold_limit -10                ;# detailed routing starts only near hold closure
 
 # SCAN

@@ -37,20 +37,6 @@ proc repair_timing {args} {
 }
 set eco_lane_early_derate 0.88
 
-# HOLD MARGIN
-# The configuration's eco_hold_margin for the top reads 20 ps (run 30's repair
-# at 10 ps lost about 8 ps to the routing and extraction after it, to -1.0 ps
-# in signoff). At 20 ps, run 31's repair found 10,028 endpoints below the
-# margin and had reached +9.9 ps after 450 iterations of about 1.4 s, gaining
-# about 1 ps for each 100 at the end: over an hour more, and it was stopped.
-# The top's ECO therefore repairs to 14 ps, 6 ps over run 30's loss. It is set
-# here and not in the configuration, which every stage of the top hashes, so
-# that run 31's stages before the ECO stand. ECO_HOLD_MARGIN still overrides
-# it for a trial.
-if {![info exists ::env(ECO_HOLD_MARGIN)]} {
-  set ::env(ECO_HOLD_MARGIN) 14
-}
-
 # Incremental routing of the ECO did not converge at the top. Run 24 stopped
 # three times on DRT-1231 at one scan enable pin. Runs 27 and 28 met DRT-1231
 # at u_port2.u_records1.payload_n_q[41]/SE in the first pass; run 27 then

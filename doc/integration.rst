@@ -9,11 +9,13 @@ floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
 The block is not signed off. The lane passes its whole sign-off run. The
-top passed every check of ``signoff`` on run 28; on run 30, the latest
-build of both levels from an empty build folder, it misses hold by 1.0 ps
-at one scan hop in shift mode at FF. The core clock's skew across the
-hierarchy misses its limit on every run so far (102.3 ps on run 30). What
-this leaves open is listed at the end.
+top passed every check of ``signoff`` on run 28; on run 31, the latest
+build of both levels from an empty build folder (resumed twice in the
+top's ECO, runs/13), it meets setup and hold in ``signoff`` and in flat
+timing across both netlists, and its ``signoff`` run failed only on a
+pending row that nothing failed under any more. The core clock's skew
+across the hierarchy misses its limit on every run so far (106.3 ps on run
+31, 102.3 ps on run 30). What this leaves open is listed at the end.
 
 Outline and layers
 ------------------
@@ -106,7 +108,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 30
+Insertion and skew at SS, flat across both levels on run 31
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -117,8 +119,8 @@ Insertion and skew at SS, flat across both levels on run 30
      - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 417.4 and 438.2 ps
-     - 72.1 and 102.3 ps
+     - 417.7 and 438.6 ps
+     - 74.0 and 106.3 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
      - 229.7 and 241.2 ps
@@ -474,15 +476,21 @@ Points to note:
 Not checked
 -----------
 
-- The top is not signed off. On run 30 every ``signoff`` check passes but
-  ``slack`` (hold -1.0 ps in shift mode at FF at one scan hop,
-  ``u_ring_master.ring_out_data[0]`` to
-  ``u_port0.u_records0.payload_n_q[103]/SI``). Flat timing across both
-  netlists misses hold at FF: -4.3 ps at 56 endpoints in func mode, on paths
-  from the lanes' outputs into the top's input registers, which the lane
-  views read at +7.5 ps, and -1.0 ps at the same scan hop in shift mode.
-- The core clock's skew across the hierarchy is 102.3 ps against 100 ps
-  (run 30, OCV and CRPR; run 29 125.4 ps). Capture between top and lane
-  registers relies on the flat timing, which misses hold as above.
+- The top is not signed off. On run 31 every ``signoff`` check passes
+  once the stale pending row is removed (``slack`` by ``--only slack`` on
+  the same build), with little margin: setup +2.8 ps at SS on a
+  register-file pin (an estimate), hold +4.7 ps in shift mode at FF; flat
+  timing across both netlists keeps hold +0.9 ps in func mode at FF.
+- The lanes' timing views give the lanes' outputs about 12 ps later than
+  flat timing at FF and 22 ps later at SS (run 30, paths from the lanes into
+  the top's input registers), although the views' arcs carry no derate
+  (runs/13). Hold at the top read on the views is therefore optimistic by
+  that much on paths launched in a lane; the top's hold repair reads the
+  lanes early to cover it, and flat timing is the reference. The cause was
+  not found.
+- The core clock's skew across the hierarchy is 106.3 ps against 100 ps
+  (run 31, OCV and CRPR; run 30 102.3 ps, run 29 125.4 ps). Capture between
+  top and lane registers relies on the flat timing, which passes on run
+  31.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

@@ -1005,7 +1005,10 @@ pins where placed), so from run 30 the top's hold ECO reads the same
 pairings again on the routed database with its extracted parasitics,
 before it repairs hold, and sets the lane offset there: a pad ahead of the
 top's controller, the sizes of the pads there and of the branch's buffers
-(``flow/scripts/eco_top.tcl``, runs/12).
+(``flow/scripts/eco_top.tcl``, runs/12). From run 31 the ECO's hold repair
+works to a 14 ps margin and reads the lanes' arcs at an early derate of
+0.88 instead of the SDC's 0.95, since flat timing reads the lanes' outputs
+about 12 ps earlier at FF than their timing views give (runs/13).
 
 Until run 28 the lanes were placed by their mean insertion against the mean
 of the top's registers, and neither the shared buffer nor the leaf moves

@@ -419,6 +419,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass; slew passes
      - 55,315 core, skew 102.3 ps routed; SIGNOFF FAIL (slack; electrical on a stale pending row)
 
+   * - 31
+     - c05cb94
+     - pcs_lane
+     - ``make signoff`` from an empty ``build/``; whole ``signoff`` run
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28)
+
+   * - 31
+     - c05cb94, resumed at 7cb0e7c and 9e059d2 from the top's ECO on
+     - pcs_top
+     - ``make signoff`` from an empty ``build/``, stopped twice in the ECO (a script check, then a repair too slow at 20 ps) and resumed on content hashes; ECO at 14 ps with the lanes read early, routed from guides, GDS; whole ``signoff`` run and own scripts
+     - 48,099
+     - +2.8 (SS, register-file pin); flat func SS +2.8
+     - 0.0
+     - +4.7 (FF shift); flat +0.9 func FF, +8.5 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 106.3 ps routed; SIGNOFF FAIL (slack, on a stale pending row only; ``--only slack`` PASS after its removal)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -434,5 +458,7 @@ branch and scan clock, pin access at the lanes' edges, the first build from
 an empty folder and the core clock's skew across both levels),
 ``11_skew_and_run29.rst`` (the skew split by level, the tree step's changes,
 run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
-(the core clock trimmed on the routed top, the ECO's slew margin, run 30). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+(the core clock trimmed on the routed top, the ECO's slew margin, run 30),
+``13_eco_hold_and_run31.rst`` (the lanes' launch in views and flat timing,
+the top's hold margin, run 31). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

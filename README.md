@@ -12,42 +12,43 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 30" width="480">
+<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 31" width="480">
 
-The picture is the routed top of run 30 (429.4 by 133.9 um die, scaled down from the flow's 6_final.png): the eight
+The picture is the routed top of run 31 (429.4 by 133.9 um die, scaled down from the flow's 6_final.png): the eight
 lanes in a row along the south edge, the four ports' staging buffers upright
 above them, the switch ports along the north edge and the ring master at the
 west end.
 
 ## Status
 
-**Not signed off.** The lane is signed off. The top misses three targets on
-run 30: one shift-mode hold endpoint at FF in `signoff` (-1.0 ps, a pending
-row), hold at FF in the own flat timing across both netlists (-4.3 ps) and
-the core clock's skew across the hierarchy (102.3 ps against 100 ps, own
-script). Figures below come from run 30, a `make signoff` from a clean
-clone with an empty `build/` that was not stopped (commit `557d6cf`; the
-clone took `fbd8d13`, which changes only the top's ECO script, before the
-top's ECO stage began, see runs/12), unless a row names another run. The
-RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
+**Not signed off.** The lane is signed off. On run 31 the top met every
+timing target in `signoff` and in the own flat timing; it misses one
+target, the core clock's skew across the hierarchy (106.3 ps against
+100 ps, own script, pending row `clock_tree`), and its `signoff` run ended
+in SIGNOFF FAIL only on a pending row that nothing failed under any more,
+which is removed. Figures below come from run 31, a `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `c05cb94` with an empty
+`build/`, which stopped twice in the top's ECO and was resumed in the same
+clone at commits `7cb0e7c` and `9e059d2` (only the top's ECO script
+changed; every earlier stage was up to date by its content hashes, see
+runs/13), unless a row names another run. The RTL is that of commit
+`cc0710c` (top) and `3f73a7d` (lane).
 
-- Lane: **SIGNOFF PASS**, 28 checks in run 30's `make signoff`; its release
-  run on run 29's identical inputs, **SIGNOFF PASS**, 29 checks
+- Lane: **SIGNOFF PASS**, 28 checks in run 31's `make signoff`
+  (`runs/excerpts/run31_pcs_lane_signoff.txt`); its release run on run 29's
+  identical inputs, **SIGNOFF PASS**, 29 checks
   (`runs/excerpts/run29_pcs_lane_release.txt`).
 - Top: routed with no marker after its hold ECO and streamed to GDS. Its
-  `signoff` run passed 27 checks (setup in both modes at every corner, hold
-  in func mode, drc, lvs, routing, clocks, ir, power, mutants and gatesim
-  among them) and failed `slack` on one endpoint (hold, shift, FF, -1.0 ps)
-  and `electrical` only on the slew pending row of run 29, which nothing
-  failed under any more and which is removed
-  (`runs/excerpts/run30_pcs_top_signoff.txt`). Run 28's top, with the older
-  tree, had ended in **SIGNOFF PASS**, 29 checks, on a rerun by hand
-  (`runs/excerpts/run28_pcs_top_signoff_rerun.txt`).
-- Own scripts (`runs/excerpts/run30_pcs_top_own.txt`): the core clock's
-  skew 102.3 ps (run 29: 125.4 ps) and flat timing (hold -4.3 ps func FF,
-  -0.0 ps func TT, -1.0 ps shift FF) fail; the rest pass.
-- The whole `make signoff` therefore still fails. Release 1.0 is not
-  declared.
+  `signoff` run passed 28 checks and failed `slack` only on the pending row
+  `pcs_top:slack:hold/shift/FF_shift`, under which nothing failed; with the
+  row removed, `signoff run --only slack` on the same build read PASS, 42 of
+  42 (`runs/excerpts/run31_pcs_top_signoff.txt`,
+  `runs/excerpts/run31_pcs_top_slack_rerun.txt`).
+- Own scripts (`runs/excerpts/run31_pcs_top_own.txt`): flat timing passes
+  in both modes at every corner (run 30: hold -4.3 ps func FF); the core
+  clock's skew, 106.3 ps (run 30: 102.3 ps), fails; the rest pass.
+- The whole `make signoff` therefore still fails, and no run has gone
+  through in one piece with a passing top. Release 1.0 is not declared.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,29 +64,29 @@ RTL is that of commit `cc0710c` (top) and `3f73a7d` (lane).
 | lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,974 | run 28 |
 | top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 28 |
 | lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | run 28 |
-| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS** | run 28 |
+| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS** | runs 28, 30 and 31 |
 | lane final, SS / TT / FF | setup and hold met | setup +97.4 / +374.1 / +408.1 ps, hold +26.8 / +17.0 / +9.9 ps (func), FF hold +9.9 ps in shift | `signoff` slack, runs 19 and 28 |
 | lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 28 |
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
 | lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
-| top `signoff` checks | every check passes | 27 passed; slack failed (one shift hold endpoint at FF, -1.0 ps), electrical failed on a stale pending row only | run 30 |
-| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 30 and 28 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +19.3 / +164.7 / +223.2 ps, hold +25.3 / +15.7 / +7.5 ps | `signoff` slack, run 30 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +313.0 / +485.7 / +554.9 ps, hold +25.3 / +10.3 / **-1.0 ps** (one scan hop) | `signoff` slack, run 30 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | **fail**: hold -4.3 ps func FF (56 endpoints, lane outputs into the top), -0.0 ps func TT, -1.0 ps shift FF; setup passes | `scripts/flat_timing.tcl`, run 30 |
-| top slew | <= 320 ps | pass (run 29: 325.5 ps at one pin) | `signoff` electrical, run 30 |
+| top `signoff` checks | every check passes | 28 passed; slack failed only on a pending row that nothing failed under (removed); `--only slack` then PASS, 42 of 42 | run 31 |
+| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (slack, the stale pending row only); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 31 and 28 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +2.8 (register-file pin, estimate) / +165.8 / +225.0 ps, hold +30.7 / +19.5 / +10.2 ps | `signoff --only slack`, run 31 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +313.9 / +486.2 / +550.6 ps, hold +30.7 / +19.5 / +4.7 ps | `signoff --only slack`, run 31 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass: hold func +9.1 / +5.5 / +0.9 ps, shift +24.6 / +16.0 / +8.5 ps; setup func SS +2.8 ps (run 30: hold -4.3 ps func FF) | `scripts/flat_timing.tcl`, run 31 |
+| top slew | <= 320 ps | pass | `signoff` electrical, run 31 |
 | top clock slew at TT | <= 60 ps | 24.7 ps | `signoff` clocks, run 29 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 30 |
-| top IR drop | <= 2.2% | 1.83% VDD, 1.83% VSS (11.5 mV), estimate | `signoff` ir, run 30 |
-| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 30 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.2 ps, **skew 102.3 ps** (run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 30 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 30 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 30 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.537 of 53.294 mW), estimate | `scripts/idle_power.tcl`, run 30 |
-| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.3%) | `scripts/slvt_share.tcl`, run 30 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 30 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 30 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 31 |
+| top IR drop | <= 2.2% | 1.83% (11.5 mV), estimate | `signoff` ir, run 31 |
+| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 31 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.6 ps, **skew 106.3 ps** (run 30: 102.3 ps, run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 31 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 31 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 31 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.539 of 53.319 mW), estimate | `scripts/idle_power.tcl`, run 31 |
+| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.2%) | `scripts/slvt_share.tcl`, run 31 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 31 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 31 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -94,32 +95,29 @@ size.
 
 ## Open
 
-- Hold at the top after the ECO (run 30): one scan hop in shift mode at FF,
-  -1.0 ps in `signoff` (`u_ring_master.ring_out_data[0]` to
-  `u_port0.u_records0.payload_n_q[103]/SI`, pending row
-  `pcs_top:slack:hold/shift/FF_shift`), and in the own flat timing -4.3 ps
-  at 56 endpoints in func mode at FF, on paths from the lanes' outputs into
-  the top's input registers, where `signoff` on the lane views reads
-  +7.5 ps (pending row `flat_timing`). The ECO repairs hold on the flow's
-  constraints with `scan_en` free and on the lane views with a 10 ps
-  margin: it needs the shift SDC's view of the scan hops, and a margin on
-  the paths from the lanes that covers the flat reading (runs/12).
-- core_clk skew across the hierarchy, 102.3 ps against 100 ps (run 30; run
-  29 read 125.4 ps). The top's ECO now trims the core clock on the routed
-  database (a pad ahead of the top's controller and the lane branch's
-  sizes, chosen on the extracted parasitics), which balanced the two cross
-  pairings to 102.3 and 100.4 ps; their sum is the two levels' own spreads
-  with OCV. The top's latest registers (two leaves of port 0's merge) and
-  the lanes' register-file read clocks are what is left to bring in
-  (runs/12).
-- No `make signoff` has passed end to end. Run 30 ran uninterrupted from a
-  clean clone (its clone took one commit that changes only the top's ECO
-  script before that stage began). On this machine it took 18 minutes for
-  the lane and its views, 2 hours 33 minutes more for the top through its
-  ECO, then the GDS, 6 minutes of lane `signoff`, about 37 of top
-  `signoff`, about 25 of own scripts and 15 for scan shift, four-state
-  check and hand-off views: 4 hours 10 minutes in all. Release 1.0 is not
-  declared.
+- core_clk skew across the hierarchy, 106.3 ps against 100 ps (run 31; run
+  30 read 102.3 ps, run 29 125.4 ps). The top's ECO trims the core clock on
+  the routed database (a pad ahead of the top's controller and the lane
+  branch's sizes), which balanced the two cross pairings to 102.5 ps
+  without credit on run 31; the hold buffers and the routing of every net
+  after the trim then moved the skew. The sum of the two pairings is the
+  two levels' own spreads with OCV; the top's latest registers (two leaves
+  of port 0's merge) and the lanes' register-file read clocks are what is
+  left to bring in (runs/12, runs/13).
+- Thin margins on run 31: flat func FF hold +0.9 ps, setup at SS +2.8 ps on
+  a register-file pin (an estimate on the typical-only view), shift FF hold
+  +4.7 ps in `signoff`.
+- The lanes' timing views read the lanes' launch about 12 ps later than
+  flat timing at FF (22 ps at SS, run 30). The views carry no derate of
+  their own (runs/13); the cause was not found. The top's hold repair
+  reads the lanes' arcs at an early derate of 0.88 to cover it.
+- No `make signoff` has passed end to end, nor run through in one piece
+  with a passing top: run 31 stopped twice in the top's ECO and was resumed
+  in the same clone. Run 30, uninterrupted, took 18 minutes for the lane
+  and its views, 2 hours 33 minutes more for the top through its ECO, then
+  the GDS, 6 minutes of lane `signoff`, about 37 of top `signoff`, about 25
+  of own scripts and 15 for scan shift, four-state check and hand-off
+  views: 4 hours 10 minutes in all. Release 1.0 is not declared.
 - The top's routing sessions need about 31 GB. Two at once on this 47 GB
   machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25

@@ -8,14 +8,13 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The block is not signed off. The lane passes its whole sign-off run. The
-top passed every check of ``signoff`` on run 28; on run 31, the latest
-build of both levels from an empty build folder (resumed twice in the
-top's ECO, runs/13), it meets setup and hold in ``signoff`` and in flat
-timing across both netlists, and its ``signoff`` run failed only on a
-pending row that nothing failed under any more. The core clock's skew
-across the hierarchy misses its limit on every run so far (106.3 ps on run
-31, 102.3 ps on run 30). What this leaves open is listed at the end.
+The block is not signed off. Release 1.0 rests on run 32, one
+uninterrupted ``make signoff`` of commit ``c0f7d8e`` from an empty build
+folder (runs/14): ``signoff`` passes at both levels, and the top meets
+setup and hold in flat timing across both netlists too. The core clock's
+skew across the hierarchy misses its limit on every run so far (106.3 ps
+on runs 31 and 32, 102.3 ps on run 30). What this leaves open is listed at
+the end.
 
 Outline and layers
 ------------------
@@ -108,7 +107,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 31
+Insertion and skew at SS, flat across both levels on run 32
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -476,21 +475,22 @@ Points to note:
 Not checked
 -----------
 
-- The top is not signed off. On run 31 every ``signoff`` check passes
-  once the stale pending row is removed (``slack`` by ``--only slack`` on
-  the same build), with little margin: setup +2.8 ps at SS on a
-  register-file pin (an estimate), hold +4.7 ps in shift mode at FF; flat
-  timing across both netlists keeps hold +0.9 ps in func mode at FF.
+- The top is not signed off: the core clock's skew misses its limit
+  (below). On run 32 every ``signoff`` check passes, with little margin:
+  setup +2.8 ps at SS on a register-file pin (an estimate), hold +4.7 ps
+  in shift mode at FF; flat timing across both netlists keeps hold +0.9 ps
+  in func mode at FF.
 - The lanes' timing views give the lanes' outputs about 12 ps later than
   flat timing at FF and 22 ps later at SS (run 30, paths from the lanes into
   the top's input registers), although the views' arcs carry no derate
-  (runs/13). Hold at the top read on the views is therefore optimistic by
-  that much on paths launched in a lane; the top's hold repair reads the
-  lanes early to cover it, and flat timing is the reference. The cause was
-  not found.
+  (runs/13), and the flow's and ``signoff``'s extractions give the same
+  arrivals at a lane output (runs/14). Hold at the top read on the views is
+  therefore optimistic by that much on paths launched in a lane; the top's
+  hold repair reads the lanes early to cover it, and flat timing is the
+  reference. The cause was not found.
 - The core clock's skew across the hierarchy is 106.3 ps against 100 ps
-  (run 31, OCV and CRPR; run 30 102.3 ps, run 29 125.4 ps). Capture between
-  top and lane registers relies on the flat timing, which passes on run
-  31.
+  (run 32, OCV and CRPR, as run 31; run 30 102.3 ps, run 29 125.4 ps).
+  Capture between top and lane registers relies on the flat timing, which
+  passes on run 32.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

@@ -443,6 +443,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass
      - 55,315 core, skew 106.3 ps routed; SIGNOFF FAIL (slack, on a stale pending row only; ``--only slack`` PASS after its removal)
 
+   * - 32
+     - c0f7d8e
+     - pcs_lane
+     - ``make signoff`` from an empty ``build/``, not stopped; whole ``signoff`` run, then ``signoff run --release``
+     - 8,974
+     - +97.4 (SS)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28); release SIGNOFF PASS (29)
+
+   * - 32
+     - c0f7d8e
+     - pcs_top
+     - ``make signoff`` from an empty ``build/``, not stopped; the same flow as run 31's resumed stages; whole ``signoff`` run and own scripts, then ``signoff run --release``
+     - 48,099
+     - +2.8 (SS, register-file pin); flat func SS +2.8
+     - 0.0
+     - +4.7 (FF shift); flat +0.9 func FF, +8.5 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 106.3 ps routed; SIGNOFF PASS (29); release SIGNOFF PASS (30)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -460,5 +484,6 @@ an empty folder and the core clock's skew across both levels),
 run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
 (the core clock trimmed on the routed top, the ECO's slew margin, run 30),
 ``13_eco_hold_and_run31.rst`` (the lanes' launch in views and flat timing,
-the top's hold margin, run 31). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+the top's hold margin, run 31), ``14_run32_release.rst`` (one uninterrupted
+``make signoff``, the release runs). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

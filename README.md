@@ -12,43 +12,45 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 31" width="480">
+<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 32" width="480">
 
-The picture is the routed top of run 31 (429.4 by 133.9 um die, scaled down from the flow's 6_final.png): the eight
+The picture is the routed top of run 32 (429.4 by 133.9 um die, scaled down
+from the flow's 6_final.png, which is byte-identical to run 31's): the eight
 lanes in a row along the south edge, the four ports' staging buffers upright
 above them, the switch ports along the north edge and the ring master at the
 west end.
 
 ## Status
 
-**Not signed off.** The lane is signed off. On run 31 the top met every
-timing target in `signoff` and in the own flat timing; it misses one
-target, the core clock's skew across the hierarchy (106.3 ps against
-100 ps, own script, pending row `clock_tree`), and its `signoff` run ended
-in SIGNOFF FAIL only on a pending row that nothing failed under any more,
-which is removed. Figures below come from run 31, a `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit `c05cb94` with an empty
-`build/`, which stopped twice in the top's ECO and was resumed in the same
-clone at commits `7cb0e7c` and `9e059d2` (only the top's ECO script
-changed; every earlier stage was up to date by its content hashes, see
-runs/13), unless a row names another run. The RTL is that of commit
-`cc0710c` (top) and `3f73a7d` (lane).
+**Release 1.0, not signed off.** Release 1.0 rests on commit `c0f7d8e`
+and its run 32: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+from a clean clone with an empty `build/` and an empty `HOME` (runs/14).
+`signoff` passes at both levels, and so do its release runs (`signoff run
+--release`: lane 29 checks, top 30).
+The design is **not signed off**, because one target of the
+specification is missed in the project's own script:
 
-- Lane: **SIGNOFF PASS**, 28 checks in run 31's `make signoff`
-  (`runs/excerpts/run31_pcs_lane_signoff.txt`); its release run on run 29's
-  identical inputs, **SIGNOFF PASS**, 29 checks
-  (`runs/excerpts/run29_pcs_lane_release.txt`).
-- Top: routed with no marker after its hold ECO and streamed to GDS. Its
-  `signoff` run passed 28 checks and failed `slack` only on the pending row
-  `pcs_top:slack:hold/shift/FF_shift`, under which nothing failed; with the
-  row removed, `signoff run --only slack` on the same build read PASS, 42 of
-  42 (`runs/excerpts/run31_pcs_top_signoff.txt`,
-  `runs/excerpts/run31_pcs_top_slack_rerun.txt`).
-- Own scripts (`runs/excerpts/run31_pcs_top_own.txt`): flat timing passes
-  in both modes at every corner (run 30: hold -4.3 ps func FF); the core
-  clock's skew, 106.3 ps (run 30: 102.3 ps), fails; the rest pass.
-- The whole `make signoff` therefore still fails, and no run has gone
-  through in one piece with a passing top. Release 1.0 is not declared.
+- core_clk skew across the hierarchy, **106.3 ps against 100 ps** (run 32,
+  `scripts/clock_tree.tcl`, pending row `clock_tree`; best figure 102.3 ps,
+  run 30).
+
+`make signoff` therefore exits with a failure on that one script, and on
+nothing else. Figures below come from run 32 unless a row names another run;
+later commits change only the records and documents. The RTL is that of
+commit `cc0710c` (top) and `3f73a7d` (lane).
+
+- Lane: **SIGNOFF PASS**, 28 checks (`runs/excerpts/run32_pcs_lane_signoff.txt`);
+  release run **SIGNOFF PASS**, 29 checks (`runs/excerpts/run32_pcs_lane_release.txt`).
+- Top: **SIGNOFF PASS**, 29 checks (`runs/excerpts/run32_pcs_top_signoff.txt`);
+  release run **SIGNOFF PASS**, 30 checks (`runs/excerpts/run32_pcs_top_release.txt`).
+- Own scripts (`runs/excerpts/run32_pcs_top_own.txt`): flat timing passes
+  in both modes at every corner; the Gray buses, SLVT share, idle power and
+  scan hops pass; the core clock's skew fails. `make scan-final`, `make
+  xcheck` and `make handoff`: pass.
+- `runs/signoff.csv` holds both levels' figures from run 32.
+
+Closed: every `signoff` check and release bar at both levels, and every
+own script but the skew. What stays open is listed under Open below.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -64,29 +66,29 @@ runs/13), unless a row names another run. The RTL is that of commit
 | lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,974 | run 28 |
 | top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 28 |
 | lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | run 28 |
-| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS** | runs 28, 30 and 31 |
+| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**; release run **SIGNOFF PASS**, 29 checks | runs 28, 30, 31 and 32 |
 | lane final, SS / TT / FF | setup and hold met | setup +97.4 / +374.1 / +408.1 ps, hold +26.8 / +17.0 / +9.9 ps (func), FF hold +9.9 ps in shift | `signoff` slack, runs 19 and 28 |
 | lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 28 |
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
 | lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
-| top `signoff` checks | every check passes | 28 passed; slack failed only on a pending row that nothing failed under (removed); `--only slack` then PASS, 42 of 42 | run 31 |
-| top whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL (slack, the stale pending row only); run 28: **SIGNOFF PASS**, 29 checks, on the rerun by hand | runs 31 and 28 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +2.8 (register-file pin, estimate) / +165.8 / +225.0 ps, hold +30.7 / +19.5 / +10.2 ps | `signoff --only slack`, run 31 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +313.9 / +486.2 / +550.6 ps, hold +30.7 / +19.5 / +4.7 ps | `signoff --only slack`, run 31 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass: hold func +9.1 / +5.5 / +0.9 ps, shift +24.6 / +16.0 / +8.5 ps; setup func SS +2.8 ps (run 30: hold -4.3 ps func FF) | `scripts/flat_timing.tcl`, run 31 |
-| top slew | <= 320 ps | pass | `signoff` electrical, run 31 |
+| top `signoff` checks | every check passes | 29 passed | run 32 |
+| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run **SIGNOFF PASS**, 30 checks | run 32 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +2.8 (register-file pin, estimate) / +165.8 / +225.0 ps, hold +30.7 / +19.5 / +10.2 ps | `signoff` slack, run 32 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +313.9 / +486.2 / +550.6 ps, hold +30.7 / +19.5 / +4.7 ps | `signoff` slack, run 32 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass: hold func +9.1 / +5.5 / +0.9 ps, shift +24.6 / +16.0 / +8.5 ps; setup func SS +2.8 ps (run 30: hold -4.3 ps func FF) | `scripts/flat_timing.tcl`, run 32 |
+| top slew | <= 320 ps | pass | `signoff` electrical, run 32 |
 | top clock slew at TT | <= 60 ps | 24.7 ps | `signoff` clocks, run 29 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 31 |
-| top IR drop | <= 2.2% | 1.83% (11.5 mV), estimate | `signoff` ir, run 31 |
-| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 31 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.6 ps, **skew 106.3 ps** (run 30: 102.3 ps, run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 31 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 31 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 31 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.539 of 53.319 mW), estimate | `scripts/idle_power.tcl`, run 31 |
-| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.2%) | `scripts/slvt_share.tcl`, run 31 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 31 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 31 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 32 |
+| top IR drop | <= 2.2% | 1.83% (11.5 mV), estimate | `signoff` ir, run 32 |
+| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 32 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.6 ps, **skew 106.3 ps** (run 30: 102.3 ps, run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 32 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 32 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 32 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.539 of 53.319 mW), estimate | `scripts/idle_power.tcl`, run 32 |
+| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.2%) | `scripts/slvt_share.tcl`, run 32 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 32 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 32 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
 21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
@@ -95,29 +97,30 @@ size.
 
 ## Open
 
-- core_clk skew across the hierarchy, 106.3 ps against 100 ps (run 31; run
-  30 read 102.3 ps, run 29 125.4 ps). The top's ECO trims the core clock on
-  the routed database (a pad ahead of the top's controller and the lane
-  branch's sizes), which balanced the two cross pairings to 102.5 ps
-  without credit on run 31; the hold buffers and the routing of every net
-  after the trim then moved the skew. The sum of the two pairings is the
-  two levels' own spreads with OCV; the top's latest registers (two leaves
-  of port 0's merge) and the lanes' register-file read clocks are what is
-  left to bring in (runs/12, runs/13).
-- Thin margins on run 31: flat func FF hold +0.9 ps, setup at SS +2.8 ps on
+- core_clk skew across the hierarchy, 106.3 ps against 100 ps (runs 31
+  and 32; run 30 read 102.3 ps, run 29 125.4 ps). The top's ECO trims the
+  core clock on the routed database (a pad ahead of the top's controller
+  and the lane branch's sizes), which balanced the two cross pairings to
+  102.5 ps without credit on runs 31 and 32; the hold buffers and the
+  routing of every net after the trim then moved the skew. The sum of the
+  two pairings is the two levels' own spreads with OCV; the top's latest
+  registers (two leaves of port 0's merge) and the lanes' register-file
+  read clocks are what is left to bring in (runs/12, runs/13). The
+  attempts stand in the pending row.
+- Thin margins on run 32: flat func FF hold +0.9 ps, setup at SS +2.8 ps on
   a register-file pin (an estimate on the typical-only view), shift FF hold
   +4.7 ps in `signoff`.
 - The lanes' timing views read the lanes' launch about 12 ps later than
   flat timing at FF (22 ps at SS, run 30). The views carry no derate of
-  their own (runs/13); the cause was not found. The top's hold repair
-  reads the lanes' arcs at an early derate of 0.88 to cover it.
-- No `make signoff` has passed end to end, nor run through in one piece
-  with a passing top: run 31 stopped twice in the top's ECO and was resumed
-  in the same clone. Run 30, uninterrupted, took 18 minutes for the lane
-  and its views, 2 hours 33 minutes more for the top through its ECO, then
-  the GDS, 6 minutes of lane `signoff`, about 37 of top `signoff`, about 25
-  of own scripts and 15 for scan shift, four-state check and hand-off
-  views: 4 hours 10 minutes in all. Release 1.0 is not declared.
+  their own (runs/13), and the flow's and `signoff`'s extractions give the
+  same arrivals at a lane output (runs/14); the cause was not found. The
+  top's hold repair reads the lanes' arcs at an early derate of 0.88 to
+  cover it.
+- `make signoff` takes 4 hours 41 minutes on this machine (run 32: 22
+  minutes for the lane and its views, 2 hours 50 minutes for the top
+  through its ECO and GDS, 3 minutes of lane `signoff`, 36 of top
+  `signoff`, 38 of own scripts, 13 for scan shift, four-state check and
+  hand-off views).
 - The top's routing sessions need about 31 GB. Two at once on this 47 GB
   machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25

@@ -91,7 +91,7 @@ modes = ["func"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx.u_buffer_write.write_pointer_gray_q*", "u_core.u_buffer_read.read_pointer*"]
-reason = "elastic buffer pointers in Gray code, one bit changes per entry; the top Gray bit equals the binary pointer's, so synthesis keeps one register for both; each bus is bounded to 970 ps"
+reason = "elastic buffer pointers in Gray code, one bit changes per entry while the other side uses them; after a core reset the read pointer is cleared only once the rx side has seen the flush request and ignores it, and the core side takes the write pointer only once the rx side reports the flush done, a cycle after its pointer is 0; an rx reset holds the core side's copy of the write pointer at 0 from before the pointer's jump reaches it until after the rx reset; the top Gray bit equals the binary pointer's, so synthesis keeps one register for both; each bus is bounded to 970 ps"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,7 +101,12 @@ reason = "lock, hi_ber and loss of signal are levels that the core side reads as
 [[crossing]]
 scheme = "synchroniser"
 from = ["rx_rst_n_sync*", "core_rst_n_sync*"]
-reason = "each side sees the other side's synchronized reset as a level, to flush and realign its pointer"
+reason = "the core side sees the rx side's synchronized reset as a level that clears its read side, and the ring node sees both as levels to answer for a domain in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_buffer_read.flush_request*", "u_rx.flush_seen_q*", "u_rx.flush_done_q*"]
+reason = "buffer flush request and its seen and done echoes are levels that change once per handshake and are each read through two flops"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,10 @@ module pcs_buffer_read (
   input  logic [91:0] buffer_read_data,
   output logic [5:0]  read_pointer_gray,
   input  logic [5:0]  write_pointer_gray,
+  output logic        flush_request,      // toggled once a core reset
+  input  logic        flush_seen,         // asynchronous here
+  input  logic        flush_done,         // asynchronous here
+  output logic        aligning,
   output logic        entry_valid,
   output logic [69:0] entry,
   output logic [1:0]  read_state,
@@ -24,6 +28,33 @@ module pcs_buffer_read (
 
   localparam logic [5:0] LOW_WATERMARK = 6'd8;
   localparam logic [5:0] START_LEVEL = 6'd16;
+
+  // FLUSH HANDSHAKE
+  // Through the reset the request is kept unequal to the rx side's done, so
+  // the rx side flushes. The read pointer is cleared only once the rx side
+  // has seen the request, and the write pointer is taken only once the rx
+  // side is done.
+  logic flush_seen_sync;
+  logic flush_done_sync;
+  logic flush_started;
+
+  pcs_sync2 #(.WIDTH(2)) u_flush_sync (
+    .clk (root_clk),
+    .d   ({flush_seen, flush_done}),
+    .q   ({flush_seen_sync, flush_done_sync}));
+
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      flush_request <= !flush_done_sync;
+      flush_started <= 1'b0;
+      aligning <= 1'b1;
+    end else if (aligning) begin
+      if (flush_seen_sync == flush_request)
+        flush_started <= 1'b1;
+      if (flush_started && flush_done_sync == flush_request)
+        aligning <= 1'b0;
+    end
+  end
 
   // WRITE POINTER CROSSING
   logic [5:0] write_gray_sync;
@@ -41,7 +72,7 @@ module pcs_buffer_read (
   end
 
   always_ff @(posedge root_clk) begin
-    if (!rst_n || rx_reset)
+    if (!rst_n || rx_reset || aligning)
       write_pointer <= '0;
     else
       write_pointer <= write_binary;
@@ -58,7 +89,7 @@ module pcs_buffer_read (
   assign fill = write_pointer - read_pointer;
 
   always_ff @(posedge root_clk) begin
-    if (!rst_n || rx_reset) begin
+    if (!rst_n || rx_reset || aligning) begin
       buffer_empty <= 1'b1;
       fill_low <= 1'b1;
       fill_start <= 1'b0;
@@ -128,7 +159,6 @@ module pcs_buffer_read (
     if (!rst_n || rx_reset) begin
       read_state <= WAIT;
       read_pointer <= '0;
-      read_pointer_gray <= '0;
       buffer_read <= 1'b0;
       buffer_read_address <= '0;
       insert_event <= 1'b0;
@@ -138,10 +168,18 @@ module pcs_buffer_read (
       insert_event <= do_insert;
       if (do_read) begin
         read_pointer <= read_pointer_next;
-        read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         buffer_read_address <= read_pointer[4:0];
       end
     end
+  end
+
+  // The rx side reads this pointer until it sees the flush request, so a core
+  // reset leaves it as it was, and it is cleared once the flush has started.
+  always_ff @(posedge gated_clk) begin
+    if (rx_reset || aligning && flush_started)
+      read_pointer_gray <= '0;
+    else if (rst_n && do_read)
+      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
   end
 
   // READ DATA

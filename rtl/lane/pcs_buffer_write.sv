@@ -15,6 +15,7 @@ module pcs_buffer_write (
   output logic [91:0] buffer_write_data,
   output logic [5:0]  write_pointer_gray,
   input  logic [5:0]  read_pointer_gray,
+  output logic        read_pointer_zero,
   output logic        idle_drop
 );
 
@@ -35,16 +36,18 @@ module pcs_buffer_write (
     .q   (read_pointer_sync)
   );
 
-  // The core side resets its read pointer, so it is taken as 0 during the
-  // flush rather than waiting for the synchronizer to catch up.
+  // The core side clears its read pointer during the flush, so it is taken as
+  // 0 until the flush ends, which waits for the cleared pointer to arrive.
   for (genvar b = 0; b < 6; b++) begin : g_gray
     assign read_pointer[b] = !flush & ^read_pointer_sync[5:b];
   end
 
+  assign read_pointer_zero = read_pointer_sync == 6'd0;
+
   // WATERMARK
   assign fill = write_pointer_q - read_pointer;
   assign high = fill >= 6'd24;
-  assign idle_drop = block_write & idle & high;
+  assign idle_drop = !flush & block_write & idle & high;
 
   // ENTRY
   assign block_flags = !link_down;

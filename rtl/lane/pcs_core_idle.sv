@@ -3,6 +3,7 @@ module pcs_core_idle (
   input  logic clk,                       // core root branch, never gated
   input  logic rst_n,
   input  logic rx_reset,                  // rx reset as seen in core
+  input  logic aligning,                  // buffer flush not yet done
   input  logic los,                       // synchronized
   input  logic buffer_empty,
   input  logic quiet,                     // nothing in flight on the gated branch
@@ -10,8 +11,9 @@ module pcs_core_idle (
   output logic gate_enable,
   output logic idle);
 
-  // The gate is held open for 16 cycles after either reset, so that the
-  // synchronous resets of the gated branch take effect in an idle lane.
+  // The gate is held open for 16 cycles after either reset, and while the
+  // buffer flush is under way, so that the synchronous resets of the gated
+  // branch and the read pointer's clear take effect in an idle lane.
   logic [4:0] hold;
   logic       idle_next;
 
@@ -22,7 +24,7 @@ module pcs_core_idle (
       hold <= hold - 5'd1;
   end
 
-  assign idle_next = los && buffer_empty && quiet && (hold == 5'd0);
+  assign idle_next = los && buffer_empty && quiet && !aligning && (hold == 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,6 +10,9 @@ module pcs_core_path (
   input  logic [91:0]  buffer_read_data,
   output logic [5:0]   read_pointer_gray,
   input  logic [5:0]   write_pointer_gray,
+  output logic         flush_request,
+  input  logic         flush_seen,        // asynchronous here
+  input  logic         flush_done,        // asynchronous here
   input  logic         rx_lock,           // asynchronous here
   input  logic         rx_hi_ber,         // asynchronous here
   input  logic         rx_los,            // asynchronous here
@@ -56,6 +59,7 @@ module pcs_core_path (
   logic        buffer_empty;
   logic        read_busy;
   logic        insert_event;
+  logic        aligning;
 
   pcs_buffer_read u_buffer_read (
     .root_clk            (root_clk),
@@ -69,6 +73,10 @@ module pcs_core_path (
     .buffer_read_data    (buffer_read_data),
     .read_pointer_gray   (read_pointer_gray),
     .write_pointer_gray  (write_pointer_gray),
+    .flush_request       (flush_request),
+    .flush_seen          (flush_seen),
+    .flush_done          (flush_done),
+    .aligning            (aligning),
     .entry_valid         (entry_valid),
     .entry               (entry),
     .read_state          (read_state),
@@ -214,6 +222,7 @@ module pcs_core_path (
     .clk          (root_clk),
     .rst_n        (rst_n),
     .rx_reset     (rx_reset),
+    .aligning     (aligning),
     .los          (los),
     .buffer_empty (buffer_empty),
     .quiet        (quiet),

@@ -153,6 +153,9 @@ module pcs_lane #(
   // RECEIVE PATH
   logic [5:0] write_pointer_gray;
   logic [5:0] read_pointer_gray;
+  logic       flush_request;
+  logic       flush_seen;
+  logic       flush_done;
   logic       rx_lock;
   logic       rx_hi_ber;
   logic       rx_los;
@@ -163,7 +166,9 @@ module pcs_lane #(
     .rst_n                (rx_rst_n_sync),
     .phy_data             (phy_data),
     .phy_los              (phy_los),
-    .core_rst_n           (core_rst_n_sync),
+    .flush_request        (flush_request),
+    .flush_seen           (flush_seen),
+    .flush_done           (flush_done),
     .gate_enable          (rx_gate_enable),
     .buffer_write         (buffer_write),
     .buffer_write_address (buffer_write_address),
@@ -193,6 +198,9 @@ module pcs_lane #(
     .buffer_read_data    (buffer_read_data),
     .read_pointer_gray   (read_pointer_gray),
     .write_pointer_gray  (write_pointer_gray),
+    .flush_request       (flush_request),
+    .flush_seen          (flush_seen),
+    .flush_done          (flush_done),
     .rx_lock             (rx_lock),
     .rx_hi_ber           (rx_hi_ber),
     .rx_los              (rx_los),

@@ -7,7 +7,9 @@ module pcs_rx_path #(
   input  logic        rst_n,
   input  logic [31:0] phy_data,
   input  logic        phy_los,
-  input  logic        core_rst_n,
+  input  logic        flush_request,       // toggled by the core side
+  output logic        flush_seen,
+  output logic        flush_done,
   output logic        gate_enable,
   output logic        buffer_write,
   output logic [4:0]  buffer_write_address,
@@ -27,7 +29,12 @@ module pcs_rx_path #(
 );
 
   logic         los_q;
-  logic         core_rst_n_sync;
+  logic         flush_request_sync;
+  logic         flush_seen_q;
+  logic         flush_done_q;
+  logic [1:0]   flush_edges_q;
+  logic         flush;
+  logic         read_pointer_zero;
   logic [4:0]   release_count_q;
   logic         gate_enable_q;
   logic [154:0] window;
@@ -64,17 +71,43 @@ module pcs_rx_path #(
 
   assign los = los_q;
 
-  // CLOCK GATE ENABLE
-  pcs_sync2 u_core_reset_sync (
+  // BUFFER FLUSH
+  // A core reset toggles the request. The write side holds its pointer at 0,
+  // with the gate open, until it has taken the flush on three gated edges and
+  // the core side's cleared read pointer has arrived; only then does the
+  // request come back as done, so the core side never sees a pointer jump.
+  pcs_sync2 u_flush_request_sync (
     .clk (root_clk),
-    .d   (core_rst_n),
-    .q   (core_rst_n_sync)
-  );
+    .d   (flush_request),
+    .q   (flush_request_sync));
 
+  assign flush = flush_request_sync != flush_done_q;
+
+  // A gated edge follows every root edge at which gate_enable_q is high.
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      flush_seen_q <= 1'b0;
+      flush_done_q <= 1'b0;
+      flush_edges_q <= '0;
+    end else begin
+      flush_seen_q <= flush_request_sync;
+      if (!flush)
+        flush_edges_q <= '0;
+      else if (gate_enable_q && flush_edges_q != 2'd3)
+        flush_edges_q <= flush_edges_q + 2'd1;
+      if (flush && flush_edges_q == 2'd3 && read_pointer_zero)
+        flush_done_q <= flush_request_sync;
+    end
+  end
+
+  assign flush_seen = flush_seen_q;
+  assign flush_done = flush_done_q;
+
+  // CLOCK GATE ENABLE
   always_ff @(posedge root_clk) begin
     if (!rst_n)
       release_count_q <= '0;
-    else if (!core_rst_n_sync)
+    else if (flush)
       release_count_q <= '0;
     else if (!release_count_q[4])
       release_count_q <= release_count_q + 5'd1;
@@ -168,7 +201,7 @@ module pcs_rx_path #(
   pcs_buffer_write u_buffer_write (
     .clk                  (gated_clk),
     .rst_n                (rst_n),
-    .flush                (!core_rst_n_sync),
+    .flush                (flush),
     .block_write          (block_valid & lock & !lock_loss),
     .link_down            (lock_loss),
     .header               (header),
@@ -181,6 +214,7 @@ module pcs_rx_path #(
     .buffer_write_data    (buffer_write_data),
     .write_pointer_gray   (write_pointer_gray),
     .read_pointer_gray    (read_pointer_gray),
+    .read_pointer_zero    (read_pointer_zero),
     .idle_drop            (idle_drop)
   );
 

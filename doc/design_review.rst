@@ -140,10 +140,15 @@ Second round
      - A reset of one side of an idle lane is missed by the gated other side,
        so stale blocks are replayed after replug.
      - high
-     - Each side sees the other side's reset through a synchronizer on its
-       ungated branch and holds its own gate open while that reset is
-       asserted and for 16 cycles after, realigning its pointer.
-     - run ``idle`` (rx reset and core reset while unplugged)
+     - The core side sees an rx reset through a synchronizer on its ungated
+       branch and holds its gate open while that reset is asserted and for
+       16 cycles after. A core reset starts a flush handshake that holds
+       both gates open until both pointers are back at 0 and neither has
+       jumped while the other side used it (specification, Buffer flush).
+     - run ``idle`` (rx reset and core reset while unplugged); lane bench
+       run ``resets`` at the shortest holds, three ``core_clk`` cycles at
+       four phases of ``rx_clk`` (``core_reset_idle``, and in traffic
+       ``core_reset_short``) and six ``rx_clk`` cycles (``rx_reset_short``)
    * - S2b
      - A stream break or lost record leaves a marker recorded before it in
        the queue, so the resynchronization ends at once on a stale pair and

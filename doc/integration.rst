@@ -101,6 +101,14 @@ but the reset synchronizers resets synchronously, and the idle gates are held
 open during a reset so that it can act. The block gates its own branches (see
 Idle), so the chip need not stop a clock to save power.
 
+An rx clock may stop at other times, for example when a CDR loses lock
+without asserting ``phy_los``. The lane then holds its state until the clock
+returns, and its core side stays awake and waits for it. Register accesses to
+that rx domain time out after 64 ring cycles, a limit that a running clock
+never reaches, and every access to that lane is then answered with an error
+until the clock returns or ``rx_rst<k>_n`` is asserted (interface
+specification, Where requests meet).
+
 ``scan_clk`` must be held low, or running, in functional mode. If it is held
 high from power-up, the scan gate of each clock controller never opens its
 latch and the controller output is unknown in four-state simulation.
@@ -407,7 +415,9 @@ root branches, so a branch wakes by itself on any of these:
 - a link-down entry that reaches the core side after its tree stopped,
 - a write that clears a counter, which opens the gate for one cycle,
 - a reset of the lane's rx or core side, which holds the lane's gates open for
-  16 cycles after its release (``core_rst_n`` does the same for the port),
+  16 cycles after its release, and a core reset also until the buffer flush
+  that it starts is done (``core_rst_n`` also holds the port's gate open for
+  16 cycles after its release),
 - a lane of the port that leaves idle, for the port's branch.
 
 Idle standard-cell power of a lane is 14.3% of full load (0.465 of 3.251 mW,

@@ -153,7 +153,8 @@ Switch port protocol
   reordering. Packets discarded by a resynchronization are not sent. Which
   packets a resynchronization discards, and which it leaves to be sent, is
   given in the specification (Merge, bonded).
-- While ``core_rst_n`` is asserted, ``sw<p>_valid`` is low.
+- ``sw<p>_valid`` is low from the first ``core_clk`` edge after ``core_rst_n``
+  falls until the reset ends.
 
 Host port protocol
 ~~~~~~~~~~~~~~~~~~
@@ -280,7 +281,9 @@ Lane ports
 
 A lane output word carries exactly one of: a packet word (``out_sop``,
 ``out_eop`` or neither), a marker (``out_marker``), or a stream break
-(``out_abort``). Marker and stream-break words carry no packet data.
+(``out_abort``). Marker and stream-break words carry no packet data. Their
+``out_data`` bits are zero, apart from the marker's sequence number in
+``[7:0]``.
 
 Registers
 ---------
@@ -445,9 +448,14 @@ Where requests meet
        domain's clock after it
    * - an access that timed out in a node whose domain later acknowledges
      - the late access is still carried out in the domain; until then, or
-       until that domain is reset, every access to the same node is answered
-       with an error, because the node's address and data lines are shared
-       between its domains and must hold
+       until that domain or the ring is reset, every access to the same node
+       is answered with an error, because the node's address and data lines
+       are shared between its domains and must hold. A ring reset ends the
+       wait, and the held access is carried out only if its domain took it
+       before the reset, so a write that it had not taken is lost. A request
+       already inside the synchronizer of a stopped domain is still taken when
+       that clock returns, with the direction, address and data that the node
+       holds by then, which after a ring reset can belong to a later access
    * - a host request in the first cycle after ``ring_rst_n`` ends
      - ``reg_req_ready`` rises within three ring cycles of the release;
        the request is then taken and performed
@@ -460,8 +468,9 @@ Reset values of outputs
 
    * - output
      - during and after reset
-   * - ``sw<p>_valid``
-     - 0 while ``core_rst_n`` is asserted
+   * - ``sw<p>_valid``, and a lane's ``out_valid``
+     - 0 from the first ``core_clk`` edge after ``core_rst_n`` falls until the
+       reset ends
    * - ``reg_req_ready``
      - 0 while ``ring_rst_n`` is asserted, 1 after, until a request
    * - ``reg_rsp_valid``

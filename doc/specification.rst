@@ -195,17 +195,31 @@ counts consecutive valid sync headers at its offset, and is cleared by an
 invalid one. The first engine to reach 64 wins. A 66-way priority select picks
 the lowest-numbered winning offset, and the aligner takes it in the same
 cycle. With fewer engines than 66, the offsets are searched in
-two passes of 64 headers each, so lock takes about 0.4 us at 66 engines
-(133 to 137 ``rx_clk`` cycles) and up to about 0.84 us at 33.
+two passes of 64 headers each, so lock takes about 0.42 us at 66 engines
+and up to about 0.84 us at 33.
+
+At 66 engines, lock rises at the 130th to 137th ``rx_clk`` edge after the
+first edge that samples ``phy_los`` low, and ``stat_lock`` follows within
+three ``core_clk`` cycles. Sixty-four blocks fill 132 words, and the lock
+register adds one edge. A lane whose rx tree was gated takes its first word
+two edges after the fall, which gives 134 to 137, and any lane locks sooner
+when bits received before the fall happen to carry valid headers at the
+block offset. The edge that samples the next rise of ``phy_los`` can still
+take the lock, so a window of n cycles between the fall and the rise at the
+pin completes a lock when the count is n or less.
 
 Engines are held in a frame relative to the newest word, so that each engine
 always reads fixed window bits and the whole set rotates by 32 positions each
 cycle by wiring alone.
 
 Lock is lost when 16 invalid headers are seen within a window of 64 headers.
-The search then restarts. ``phy_los`` forces lock loss at once and holds the
-search until it falls. A block that ends in a word received with ``phy_los``
-never completes a lock, even when its sync header arrived before the loss.
+The windows are consecutive groups of 64 headers counted from lock, not a
+sliding window, so a continuous burst of invalid headers adds 16 to 31 to
+``HEADER_ERROR_COUNT`` before lock falls, depending on where it meets a
+window boundary. The search then restarts. ``phy_los`` forces lock loss at
+once and holds the search until it falls. A block that ends in a word
+received with ``phy_los`` never completes a lock, even when its sync header
+arrived before the loss.
 
 Aligner
 ~~~~~~~
@@ -225,7 +239,10 @@ While locked, 16 invalid headers within the BER window raise ``hi_ber``. A
 window with fewer than 16 clears it, and so does lock loss. The window length
 is the ``BER_WINDOW`` register in ``rx_clk`` cycles, 40,288 at reset (125 us),
 so that tests can shorten it. ``hi_ber`` is reported in the status and
-counted. It does not change the data path.
+counted. It does not change the data path. The invalid header that loses
+lock still counts here, so a burst that loses lock with its 16 invalid
+headers inside one BER window raises ``hi_ber`` for one ``rx_clk`` cycle,
+and ``HI_BER_COUNT`` counts it.
 
 Block classifier
 ~~~~~~~~~~~~~~~~
@@ -268,6 +285,27 @@ Bits ``[45:0]`` go to the first macro and ``[91:46]`` to the second.
 
 The buffer has 32 entries. Pointers are 6 bits (five address bits and a wrap
 bit) and cross in Gray code through two-stage synchronizers.
+
+Buffer flush
+~~~~~~~~~~~~
+
+A core reset empties the buffer while the lane keeps lock. The core side
+toggles a flush request while its reset is asserted. Once the write side sees
+the request, it opens its gate, holds its write pointer at 0 and writes
+nothing. It ends the flush, and returns the request as done, once the pointer
+has been held on three gated edges and the core side's read pointer has
+arrived as 0. The core side keeps the Gray copy of its read pointer until the
+write side has seen the request, then clears it, and takes the write pointer
+only after the done. Neither pointer therefore changes by more than one step
+while the other side uses it.
+
+The last flush that a core reset causes ends at most 10 ``rx_clk`` cycles
+(31 ns, five blocks) after ``core_rst_n`` rises at its pin. The first block
+written after it is the first block that the core side takes, and delineation
+hunts afresh from there. Blocks discarded by a flush are not idle drops. An rx
+reset clears the done, so its release may run one more flush, which ends long
+before lock. The flush needs the lane's rx clock, so while that clock is
+stopped the core side waits with its gate open and the lane sends nothing.
 
 Loss of signal and lock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +389,9 @@ Delineation works as HEC cell delineation, on 32-bit words.
 Markers are passed only while delineation is in Sync, since packets lost
 silently in Hunt or Presync would otherwise break the alternation after a
 marker pair. A marker that arrives while a packet is open is held and sent
-after that packet's last word, and a stream break drops a held marker.
+after that packet's last word, and a stream break drops a held marker. When
+the last word is in slot 1, the marker is sent one cycle after the block, so
+an rx reset seen in that cycle still drops it.
 
 A header-error or link-down entry returns delineation to Hunt. When a packet is
 open, any return to Hunt aborts it. Every return to Hunt from Sync sends a
@@ -374,7 +414,9 @@ valid 32-bit words minus one, and other packet words carry 3. Marker and
 stream-break words carry 0. Unused words of the last output word are zero. A
 packet cut by lock loss, a header error, a return to Hunt or a reset ends with
 an ``out_abort`` word. Every rx reset seen on the core side sends exactly one
-stream-break word, with or without an open packet. A core reset alone sends
+stream-break word, with or without an open packet, unless the core side
+already sees it when it leaves its own reset. That covers power-up and an rx
+reset asserted around the release of a core reset. A core reset alone sends
 none.
 
 Output
@@ -453,6 +495,13 @@ the loss is counted as a drop, and a bonded port resynchronizes.
 The depth covers the largest channel skew of 16 blocks at every packet mix.
 The skew is the time by which one channel's blocks reach the top after the
 blocks of the same slot on the other channel, so 16 blocks are 105.6 cycles.
+The skew includes the two elastic buffers. Both channels come from one far
+end at one block rate, so their fills drift together. They differ by at most
+9 entries, the 8 between the start level of a lane that has just relocked and
+the watermark at which the other is held, and one more that can be written
+while the write pointer crosses to the relocked lane's read side. The 34
+records therefore cover a skew of 7 blocks (45 ns) between a port's two
+lanes at the PHY pins.
 A packet record is queued at its header, and a lane sends at most two headers
 per block, one in each word slot. While the merge waits for a record of the
 lagging channel, the leading channel keeps every record from the block of
@@ -500,6 +549,8 @@ resynchronization is counted, and is caused by:
 - a stream-break or abort word, lock loss or a reset on either channel,
 - a lost record,
 - setting the port's bonded bit.
+
+A cause that comes while the port is already discarding is not counted again.
 
 A resynchronization discards only the records still queued, and a packet that
 the reader has already taken for delivery is still delivered. The reader
@@ -583,8 +634,8 @@ with ``ring_*_valid`` high on each.
      - ``[15:0]``
      - data ``[31:16]``
 
-Other bits are zero. A node forwards messages that are not its own with one
-cycle of delay.
+Other bits are zero. A response keeps the request's target and byte address.
+A node forwards messages that are not its own with one cycle of delay.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -652,7 +703,9 @@ through a synchronizer. All other flops reset synchronously, so every flop but
 the synchronizers and the clock controllers is scannable. Every idle clock
 gate is held open while its domain's reset is asserted and for 16 cycles after,
 and while the other side of its lane's buffer is in reset and for 16 cycles
-after, so that both pointers realign in an idle lane.
+after. The rx gate is also held open through a buffer flush and for 16
+cycles after it, and the core gate until the flush is done, so that both
+pointers realign in an idle lane (see Buffer flush).
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +719,7 @@ after, so that both pointers realign in an idle lane.
    * - ``core_rst_n``
      - All core logic in lanes and top clears, staging buffers empty,
        ``sw<p>_valid`` is low. Every rx side flushes its buffer write side and
-       keeps lock.
+       keeps lock (see Buffer flush).
    * - ``ring_rst_n``
      - Master and ring nodes clear, ``reg_req_ready`` is low, an access in
        flight is lost without a response. Configuration keeps its values.
@@ -677,7 +730,8 @@ Idle
 With ``phy_los``, the lane gates its rx tree once the link-down entry is
 written, and its core tree once the buffer is empty, the read side is back in
 Wait, the core pipeline and output queue are empty, delineation is in Hunt
-(the packet is aborted) and no reset hold is running. ``stat_idle`` is then
+(the packet is aborted), no reset hold is running and no buffer flush is
+under way. ``stat_idle`` is then
 high. A link-down entry that arrives after the core tree stops wakes the core
 side, which drains it. A lane that starts with loss of signal writes no
 link-down entry, so idle does not wait for one. The top gates a port's branch when
@@ -685,6 +739,14 @@ both its lanes are idle, every chunk is free, and the write queues, record
 queues, prefetch, skid and output registers are empty, so that no word is left
 valid behind a stopped clock. A lane and a port wake up when the signal
 returns. The ring keeps running.
+
+``stat_idle`` falls at most one ``rx_clk`` cycle and four ``core_clk`` cycles
+(7.0 ns) after ``phy_los`` falls at the pin. One ``rx_clk`` edge registers
+``phy_los``, two ``core_clk`` edges synchronize it (three when the first falls
+inside its setup window) and one more registers ``stat_idle``. The core tree's
+clock passes again from the next edge. The bound holds for a loss of signal
+of a single ``rx_clk`` cycle too, which can raise ``stat_idle`` on an unlocked,
+empty lane after the signal is back.
 
 Floorplan
 ---------

@@ -8,7 +8,11 @@ File layout, one $readmemh memory of 136-bit words:
          under mask, 1 write value, 2 read within value to mask, 3 compare
          the rises and falls of stat_lock so far with value[15:0] and
          value[31:16], 4 read and compare with the falls of stat_lock so far)
-  @100   PHY words: {core reset, rx reset, los, data[31:0]}
+  @100   PHY words: {ring reset cycles[3:0], core reset start[11:0],
+         core reset cycles[3:0], core reset, rx reset, los, data[31:0]}
+         (a short core reset starts the given number of ps after the next
+         rise of rx_clk and lasts the given number of core_clk periods; a
+         ring reset is given between register accesses)
   @10000 expected valid lane output words:
          {marker, abort, dwords[1:0], eop, sop, data[127:0]}
 """
@@ -54,6 +58,11 @@ BLOCKS_PER_READ = (32 / 66) / (5 / 33) * 0.9697 / 3.1027
 # specification leaves open (buffer contents lost by a reset, relock time).
 MARGIN_BEFORE = {"los": 4, "rx_reset": 32, "core_reset": 32}
 MARGIN_AFTER = {"los": 150, "rx_reset": 150, "core_reset": 40}
+# Shortest holds of each reset, in cycles of its own clock
+CORE_RESET_CYCLES = 3
+RX_RESET_CYCLES = 6
+RING_RESET_CYCLES = 3
+
 QUIET_BEFORE = 100
 QUIET_AFTER = 150
 PREAMBLE = 140
@@ -71,6 +80,7 @@ class Case:
         self.notes = []
         self.segments = []
         self.los_windows = []
+        self.pulses = []
 
     @property
     def here(self):
@@ -105,6 +115,15 @@ class Case:
         self.tx.idle_inside(blocks)
         self.events.append((kind, first, blocks))
         self.tx.idle_inside(MARGIN_AFTER[kind])
+
+    def pulse(self, kind, cycles, start_ps=0):
+        """A reset of `cycles` cycles of its own clock from the end of the
+        block here. Core and rx resets sit inside idle margins."""
+        if kind in MARGIN_BEFORE:
+            self.tx.idle_inside(MARGIN_BEFORE[kind])
+        self.pulses.append((kind, self.here, cycles, start_ps))
+        if kind in MARGIN_AFTER:
+            self.tx.idle_inside(MARGIN_AFTER[kind])
 
     def check(self, mask, address, key, kind=READ):
         self.checks.append((self.here, mask, address, key, kind))
@@ -226,22 +245,50 @@ def render(case):
             word.los = 1
             word.data = case.rng.getrandbits(32)
 
+    # The model takes a short core reset as one PHY word of core reset. The
+    # file gives its length and start instead.
+    case.short_resets = {}
+    case.pointers = []
+    for kind, first, cycles, start_ps in case.pulses:
+        start = word_of_block_end(first, case.offset)
+        ring, core, _ = case.short_resets.get(start, (0, 0, 0))
+        if kind == "rx_reset":
+            for word in words[start:start + cycles]:
+                word.rx_reset = 1
+        elif kind == "core_reset":
+            words[start].core_reset = 1
+            case.short_resets[start] = (ring, cycles, start_ps)
+        else:
+            case.short_resets[start] = (cycles, core, start_ps)
+
     # Event windows must sit inside idle runs, so that the output does not
     # depend on the exact cycle of the event.
-    for kind, first, count in case.events:
-        if kind == "los_end":
-            continue
+    windows = [(kind, first, count) for kind, first, count in case.events if kind != "los_end"]
+    windows += [(kind, first, 0) for kind, first, _, _ in case.pulses if kind in MARGIN_BEFORE]
+    for kind, first, count in windows:
         low = first - MARGIN_BEFORE[kind]
         high = first + count + MARGIN_AFTER[kind]
         assert all(block.kind == "idle" for block in tx.blocks[low:high]), (case.name, kind)
 
     lane = m.LaneModel(ber_window=case.ber_window)
+    written = [0]
+    take_entry = lane.core.entry
+
+    def count_entry(kind, payload):
+        written[0] += int(kind != "rx_reset")
+        take_entry(kind, payload)
+
+    lane.core.entry = count_entry
     snapshots = []
     rises = 0
     falls = 0
     locked = False
-    for phy in words:
+    for index, phy in enumerate(words):
+        if case.short_resets.get(index, (0, 0, 0))[1]:
+            case.pointers.append((written[0] % 64, phy.los))
         lane.run([phy])
+        if phy.rx_reset or phy.core_reset:
+            written[0] = 0
         state = snapshot(lane)
         rises += int(lane.rx.locked and not locked)
         falls += int(locked and not lane.rx.locked)
@@ -250,6 +297,11 @@ def render(case):
         state["rx_status_los"] = state["rx_status"] | (phy.los << 2)
         snapshots.append(state)
     out = lane.core.out
+
+    # A core reset in an idle lane that finds the write pointer at zero shows
+    # nothing of a stale pointer. The margin covers the entries that the
+    # model and the RTL may count differently around lock.
+    assert all(4 <= pointer <= 60 for pointer, los in case.pointers if los), (case.name, case.pointers)
 
     checks = []
     for block, mask, address, key, kind in case.checks:
@@ -277,6 +329,16 @@ def render(case):
     return words, out, checks, lane
 
 
+def phy_line(word, short_reset):
+    if short_reset is None:
+        return word.hex_line()
+    ring, core, start_ps = short_reset
+    flags = (word.rx_reset << 1) | word.los
+    if not core:
+        flags |= word.core_reset << 2
+    return "%x%03x%x%x%08x" % (ring, start_ps, core, flags, word.data)
+
+
 def write(case, directory):
     words, out, checks, lane = render(case)
     path = os.path.join(directory, "lane_%s.hex" % case.name)
@@ -284,13 +346,16 @@ def write(case, directory):
         handle.write("// generated by %s, do not edit\n" % COMMAND)
         for note in case.notes:
             handle.write("// %s\n" % note)
+        if case.pointers:
+            handle.write("// write pointer at each short core reset, about: %s\n"
+                         % ", ".join(str(pointer) for pointer, _ in case.pointers))
         handle.write("@0\n%x\n%x\n%x\n" % (len(words), len(out), len(checks)))
         handle.write("@%x\n" % CHECK_BASE)
         for kind, trigger, mask, address, value in checks:
             handle.write("%x%04x%08x%04x%08x\n" % (kind, trigger, mask, address, value))
         handle.write("@%x\n" % PHY_BASE)
-        for word in words:
-            handle.write(word.hex_line() + "\n")
+        for index, word in enumerate(words):
+            handle.write(phy_line(word, case.short_resets.get(index)) + "\n")
         handle.write("@%x\n" % EXPECTED_BASE)
         for word in out:
             handle.write(word.hex_line() + "\n")
@@ -548,10 +613,105 @@ def case_core_reset():
     running_checks(case, (0xFFFF, PACKET_COUNT, "packets"))
     case.packets(2)
     case.finish()
-    # The write side may see the reset read pointer a cycle before its flush
-    # begins, and drop an idle block there.
-    common_end_checks(case, drops=False)
-    case.range_end(IDLE_DROP_COUNT, 0, 1)
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_core_reset_short():
+    case = Case("core_reset_short", 27, 9, ber_window=40000)
+    case.notes.append("core resets of three core_clk cycles inside open packets, at four phases against rx_clk")
+    case.notes.append("(the first ends before the next rise of rx_clk); then a ring reset of three ring_clk cycles")
+    case.notes.append("in traffic, after which BER_WINDOW keeps its value")
+    case.write_at_start(BER_WINDOW, 40000)
+    case.start()
+    case.packets(5)
+    for start_ps in (100, 900, 1700, 2500):
+        packet = m.random_packet(case.rng, length=40)
+        case.tx.words(packet.words[:11])
+        case.pulse("core_reset", CORE_RESET_CYCLES, start_ps)
+        case.tx.words(packet.words[11:])
+        case.packets(8)
+        running_checks(case, (0xFFFF, PACKET_COUNT, "packets"), (0xFFFF, ABORT_COUNT, "aborts"))
+    case.packets(3)
+    case.pulse("ring_reset", RING_RESET_CYCLES)
+    case.packets(4)
+    case.pause((0xFFFF, BER_WINDOW, 40000))
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def idle_lane(case, *steps):
+    """Loss of signal inside an idle run, long enough for the lane to drain
+    and gate before each step and to gate again after it."""
+    case.tx.idle(MARGIN_BEFORE["los"])
+    first = case.here
+    case.tx.idle(60)
+    case.check(0x7F, CORE_STATUS, 0x04)
+    for step in steps:
+        case.tx.idle(60)
+        step()
+        case.tx.idle(60)
+    case.events.append(("los", first, case.here - first))
+    case.tx.idle(MARGIN_AFTER["los"])
+
+
+def case_core_reset_idle():
+    case = Case("core_reset_idle", 28, 53)
+    case.notes.append("core resets of three core_clk cycles in a lane gated by loss of signal, each after its own")
+    case.notes.append("traffic and at its own phase against rx_clk (the third ends before the next rise of rx_clk):")
+    case.notes.append("no output, core counters stay clear and the lane gates again; relock and traffic after each")
+
+    def core_reset(start_ps):
+        case.pulse("core_reset", CORE_RESET_CYCLES, start_ps)
+        case.check(0x7F, CORE_STATUS, 0x04)
+        case.check(0xFFFF, PACKET_COUNT, 0)
+        case.check(0xFFFF, ABORT_COUNT, 0)
+        case.tx.idle(100)
+
+    case.start()
+    for start_ps, count in ((3000, 9), (1500, 5), (150, 9), (600, 7)):
+        case.packets(count)
+        idle_lane(case, lambda start_ps=start_ps: core_reset(start_ps))
+    case.packets(6)
+    running_checks(case, (0xFFFF, PACKET_COUNT, "packets"))
+    case.packets(2)
+    case.finish()
+    common_end_checks(case)
+    case.check_end(0xFFFF, LOCK_LOSS_COUNT, 5)
+    case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
+    return case
+
+
+def case_rx_reset_short():
+    case = Case("rx_reset_short", 29, 38)
+    case.notes.append("rx resets of six rx_clk cycles inside an open packet and in a lane gated by loss of signal;")
+    case.notes.append("each sends one stream break, and the idle lane gates again")
+
+    def rx_reset():
+        case.pulse("rx_reset", RX_RESET_CYCLES)
+        case.check(0x7F, CORE_STATUS, 0x04)
+        case.check(0x07, RX_STATUS, 0x04)
+        case.check(0xFFFF, ABORT_COUNT, "aborts")
+        case.tx.idle(100)
+
+    case.start()
+    case.packets(5)
+    packet = m.random_packet(case.rng, length=36)
+    case.tx.words(packet.words[:7])
+    case.pulse("rx_reset", RX_RESET_CYCLES)
+    case.tx.words(packet.words[7:])
+    case.packets(6)
+    running_checks(case, (0xFFFF, PACKET_COUNT, "packets"), (0xFFFF, ABORT_COUNT, "aborts"))
+    idle_lane(case, rx_reset)
+    case.packets(6)
+    case.finish()
+    common_end_checks(case)
     case.check_end(0xFFFF, LOCK_LOSS_COUNT, 1)
     case.check_end(0xFFFF, HEADER_ERROR_COUNT, 0)
     return case
@@ -697,7 +857,8 @@ def case_drift_slow():
 
 
 CASES = [case_clean, case_hec, case_zero, case_header, case_los, case_marker,
-         case_marker_open, case_rx_reset, case_core_reset, case_workload,
+         case_marker_open, case_rx_reset, case_core_reset, case_core_reset_short,
+         case_core_reset_idle, case_rx_reset_short, case_workload,
          case_lock, case_ber, case_drift_fast, case_drift_slow, case_los_gaps,
          case_los_edge]
 

@@ -17,6 +17,7 @@ module pcs_lane_tb;
   localparam logic [3:0] ACCESS_FALLS = 4'd4;     // read and compare with the falls of stat_lock so far
 
   localparam logic [2:0] LANE_ID = 3'd5;
+  localparam int SHORT_RX_RESET_WORDS = 32;       // shorter rx reset windows get no access inside
   localparam logic [31:0] BER_WINDOW_RESET = 32'd40288;
 
   // Register addresses
@@ -142,6 +143,12 @@ module pcs_lane_tb;
   bit rx_reset_ended = 1'b0;
   bit core_reset_began = 1'b0;
   bit core_reset_ended = 1'b0;
+  int rx_reset_words = 0;                         // length of the rx reset window under way
+  int short_reset_cycles = 0;                     // core reset of core_clk resolution, waiting to start
+  int short_reset_start = 0;                      // ps after a rise of rx_clk
+  bit short_reset_on = 1'b0;
+  bit short_reset_ended = 1'b0;
+  int ring_reset_cycles = 0;                      // ring reset waiting for a gap between accesses
 
   always @(negedge rx_clk) begin
     if (stream_on) begin
@@ -149,8 +156,12 @@ module pcs_lane_tb;
       word = case_mem[PHY_BASE + phy_index];
       phy_data = word[31:0];
       phy_los = word[32];
-      if (word[33] && !rx_reset_held)
+      if (word[33] && !rx_reset_held) begin
         rx_reset_began = 1'b1;
+        rx_reset_words = 0;
+        while (phy_index + rx_reset_words < phy_count && case_mem[PHY_BASE + phy_index + rx_reset_words][33])
+          rx_reset_words++;
+      end
       if (!word[33] && rx_reset_held)
         rx_reset_ended = 1'b1;
       rx_reset_held = word[33];
@@ -160,11 +171,64 @@ module pcs_lane_tb;
       if (!word[34] && core_reset_held)
         core_reset_ended = 1'b1;
       core_reset_held = word[34];
-      core_rst_n = !word[34];
+      core_rst_n = !word[34] && !short_reset_on;
+      if (word[39:36] != 4'd0) begin
+        short_reset_cycles = int'(word[39:36]);
+        short_reset_start = int'(word[51:40]);
+      end
+      if (word[55:52] != 4'd0)
+        ring_reset_cycles = int'(word[55:52]);
       if (phy_index < phy_count - 1)
         phy_index = phy_index + 1;
       else
         stream_done = 1'b1;
+    end
+  end
+
+  // SHORT CORE RESET
+  // Asserted at a set time after a rise of rx_clk and held for whole core_clk
+  // periods. A reset shorter than an rx_clk period can fall between two rx_clk
+  // edges, which is the case the start times are chosen to reach.
+  localparam int IDLE_RETURN_CYCLES = 100;
+
+  always begin
+    bit idle_before;
+    int low_cycles;
+    string where;
+    wait (short_reset_cycles != 0);
+    @(posedge rx_clk);
+    #(short_reset_start * 1ps);
+    idle_before = phy_los && stat_idle === 1'b1;
+    where = idle_before ? ", lane idle" : "";
+    short_reset_on = 1'b1;
+    core_rst_n = 1'b0;
+    $display("case %s: core reset of %0d core_clk cycles at PHY word %0d, %0d ps after a rise of rx_clk%s",
+             case_name, short_reset_cycles, phy_index, short_reset_start, where);
+    #(short_reset_cycles * 2 * core_half);
+    short_reset_on = 1'b0;
+    core_rst_n = !core_reset_held;
+    short_reset_cycles = 0;
+    short_reset_ended = 1'b1;
+
+    // The gate stays open for 16 cycles after the release, so stat_idle
+    // stays low. The bound on its return also covers a pointer realignment
+    // through the rx side as late as the end of that side's own 16 rx_clk
+    // cycles of hold (about 52 core_clk cycles). A read side that drains
+    // stale entries, at 6.6 cycles each, or a lane that stays awake, fails.
+    if (idle_before) begin
+      low_cycles = 0;
+      for (int cycle = 0; cycle < IDLE_RETURN_CYCLES; cycle++) begin
+        @(negedge core_clk);
+        if (stat_idle !== 1'b1)
+          low_cycles++;
+        else if (cycle < 16 && low_cycles == cycle)
+          fail($sformatf("stat_idle high %0d core_clk cycles after a core reset in an idle lane", cycle + 1));
+      end
+      if (stat_idle !== 1'b1)
+        fail($sformatf("stat_idle still low %0d core_clk cycles after a core reset in an idle lane",
+                       IDLE_RETURN_CYCLES));
+      else
+        $display("case %s: stat_idle low for %0d core_clk cycles after the core reset", case_name, low_cycles);
     end
   end
 
@@ -488,6 +552,17 @@ module pcs_lane_tb;
     read_expect(later_address, 32'hFFFF_FFFF, later_value);
   endtask
 
+  // The node's own synchronizer lets it go on the second ring_clk edge after
+  // the release, so the third edge is the first that can take a word.
+  task automatic ring_reset_pulse(input int cycles);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("case %s: ring reset of %0d ring_clk cycles released at PHY word %0d", case_name, cycles, phy_index);
+    @(negedge ring_clk);
+    read_expect(LANE_ID_REG, 32'hFFFF_FFFF, {29'h0, LANE_ID});
+  endtask
+
   task automatic access_in_reset(input logic [11:0] address);
     logic [31:0] data;
     bit error;
@@ -660,7 +735,7 @@ module pcs_lane_tb;
 
     core_reset_in_case = 1'b0;
     for (int i = 0; i < phy_count; i++)
-      if (case_mem[PHY_BASE + i][34])
+      if (case_mem[PHY_BASE + i][34] || case_mem[PHY_BASE + i][39:36] != 4'd0)
         core_reset_in_case = 1'b1;
 
     // Reset all domains
@@ -672,6 +747,8 @@ module pcs_lane_tb;
     rx_reset_ended = 1'b0;
     core_reset_began = 1'b0;
     core_reset_ended = 1'b0;
+    short_reset_ended = 1'b0;
+    ring_reset_cycles = 0;
     phy_index = 0;
     phy_data = '0;
     phy_los = 1'b0;
@@ -703,6 +780,9 @@ module pcs_lane_tb;
         test_mode_excursion();
         return;
       end
+      // An rx reset of a few words ends before an access can reach it
+      if (rx_reset_began && rx_reset_words < SHORT_RX_RESET_WORDS)
+        rx_reset_began = 1'b0;
       if (rx_reset_began) begin
         rx_reset_began = 1'b0;
         repeat (10) @(negedge ring_clk);
@@ -723,9 +803,14 @@ module pcs_lane_tb;
         rx_reset_ended = 1'b0;
         access_after_release(RX_STATUS, 32'h1, BER_WINDOW, BER_WINDOW_RESET);
       end
-      if (core_reset_ended) begin
+      if (core_reset_ended || short_reset_ended) begin
         core_reset_ended = 1'b0;
+        short_reset_ended = 1'b0;
         access_after_release(CORE_STATUS, 32'h3, LANE_ID_REG, {29'h0, LANE_ID});
+      end
+      if (ring_reset_cycles != 0) begin
+        ring_reset_pulse(ring_reset_cycles);
+        ring_reset_cycles = 0;
       end
       while (next_check < check_count) begin
         entry = case_mem[CHECK_BASE + next_check];
@@ -775,7 +860,7 @@ module pcs_lane_tb;
 
     case (test)
       "errors": cases = '{"hec", "zero", "header", "los"};
-      "resets": cases = '{"rx_reset", "core_reset"};
+      "resets": cases = '{"rx_reset", "core_reset", "core_reset_short", "core_reset_idle", "rx_reset_short"};
       "markers", "registers": cases = '{"marker", "marker_open"};
       "testmode": cases = '{"workload"};
       "los_gaps": cases = '{"los_gaps", "los_edge"};

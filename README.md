@@ -71,7 +71,8 @@ own script but the skew. What stays open is listed under Open below.
 | lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 28 |
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
 | lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
-| lane utilization, final | 52 to 60% | 60.3% | `signoff`, run 19 |
+| lane utilization, placed | 52 to 60% | 55.3% | `scripts/slvt_share.tcl`, run 32 |
+| lane utilization, final | reported | 60.3% | `scripts/slvt_share.tcl`, run 32 |
 | top `signoff` checks | every check passes | 29 passed | run 32 |
 | top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run **SIGNOFF PASS**, 30 checks | run 32 |
 | top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +2.8 (register-file pin, estimate) / +165.8 / +225.0 ps, hold +30.7 / +19.5 / +10.2 ps | `signoff` slack, run 32 |

@@ -764,23 +764,24 @@ core logic in the north half and the output registers along the north edge.
 The ring node sits at mid-height between its west and east pins.
 
 The floorplan sizes the core from the netlist with scan flops swapped in, at
-54% utilization and 2:1, and rounds it to whole columns of 0.432 um (8 sites,
+54.5% utilization and 2:1, and rounds it to whole columns of 0.432 um (8 sites,
 9 M5 tracks) and row groups of 2.16 um (8 rows). The outline was fixed at RTL
-freeze (record 07).
+freeze (record 07), and the utilization is set so that the netlist of commit
+318d20a rounds to the same outline.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - value
-   * - cell area at synthesis (8,962 cells)
-     - 1,327.1 um2
+   * - cell area at synthesis (8,899 cells, run 33)
+     - 1,338.9 um2
    * - register files, two of 6.08 x 16.8 um
      - 204.3 um2
-   * - core at 54%
-     - 2,836.0 um2, 37.66 x 75.31 um at 2:1
+   * - core at 54.5%
+     - 2,831.6 um2, 37.63 x 75.25 um at 2:1
    * - core, rounded
-     - 37.584 x 75.600 um, 2,841.4 um2, 53.9%
+     - 37.584 x 75.600 um, 2,841.4 um2, 54.3%
    * - margins 1.296 um west and east, 1.08 um south and north
      - die 40.176 x 77.760 um, 3,124.1 um2
    * - utilization placed and final (run 06)

@@ -1,6 +1,6 @@
 # FLOORPLAN
 set macro_masters {fakeregfile_32x46}
-set target_utilization 0.54
+set target_utilization 0.545
 set aspect_ratio 2.0                   ;# height over width
 set width_grid 0.432                   ;# 8 sites, 9 M5 tracks
 set height_grid 2.16                   ;# 8 rows, 45 M4 tracks

@@ -911,9 +911,12 @@ module pcs_top_tb;
   endfunction
 
   int core_reset_edges;
+  real last_core_rise;
+  bit switch_quiet;                             // every port must keep valid low
 
   always @(posedge core_clk) begin
     core_cycle++;
+    last_core_rise = $realtime;
     if (!core_rst_n)
       core_reset_edges++;
     else
@@ -939,6 +942,8 @@ module pcs_top_tb;
         default: ready = random_range(RNG_SWITCH, 0, 99) < ready_percent[p];
       endcase
       sw_ready[p] = ready;
+      if (monitor_on && switch_quiet && sw_valid[p])
+        fail($sformatf("sw%0d_valid high while every lane is idle", p));
       if (monitor_on) begin
         if (!core_rst_n) begin
           if (core_reset_cycles >= 2 && sw_valid[p])
@@ -1803,6 +1808,157 @@ module pcs_top_tb;
     ready_mode[3] = READY_HIGH;
   endtask
 
+  // SHORTEST RESETS
+  // Core reset held for exactly three core_clk cycles, from a chosen point of an rx period of
+  // the given lane. A start within 30 ps of a core_clk edge is moved 60 ps on, so that exactly
+  // three rising edges fall inside.
+  task automatic core_reset_pulse(input int lane, input real phase_ns, output real start,
+                                  output real release_time);
+    real since_rise;
+
+    @(posedge rx_clk[lane]);
+    wait_ns(phase_ns);
+    since_rise = $realtime - last_core_rise;
+    if (since_rise < 0.03 || since_rise > CORE_PERIOD_NS - 0.03)
+      wait_ns(0.06);
+    start = $realtime;
+    core_rst_n = 1'b0;
+    wait_ns(real'(CORE_RESET_CYCLES) * CORE_PERIOD_NS);
+    release_time = $realtime;
+    core_rst_n = 1'b1;
+    note($sformatf("core_rst_n held %0d core cycles, %0.2f ns after an rx_clk%0d edge",
+                   core_reset_edges, phase_ns, lane));
+    if (core_reset_edges != CORE_RESET_CYCLES)
+      fail($sformatf("bench core reset spanned %0d core_clk edges", core_reset_edges));
+  endtask
+
+  // Eight shortest core resets in mid-traffic, at eight points of the rx_clk0 period. Every lane
+  // keeps lock and sends no stream break (two lanes are read after each reset). What reaches
+  // the switch afterwards must be whole, sent once, in order and sent by the far end after the
+  // reset.
+  task automatic short_core_resets();
+    real start;
+    real release_time;
+    int count;
+    int low;
+    int high;
+
+    order_check[2] = 1'b0;
+    order_check[3] = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      core_reset_pulse(0, RX_PERIOD_NS * real'(n) / 8.0, start, release_time);
+      forbid_stale(release_time, start - 50.0);
+      for (int k = 0; k < 8; k++)
+        allow_loss(k, start - 2000.0, release_time + 2500.0);
+      wait_ns(700.0);
+      for (int k = 2 * (n % 4); k < 2 * (n % 4) + 2; k++)
+        check_count(lane_addr(k, ABORT_COUNT), 0, 0, "stream breaks after a short core reset");
+    end
+
+    // bonded again, while the counters are read
+    reg_write(top_addr(BOND), 32'hC);
+    allow_port_loss(2, start - 2000.0, $realtime + 4000.0);
+    allow_port_loss(3, start - 2000.0, $realtime + 4000.0);
+
+    // counters since the last reset
+    for (int k = 0; k < 8; k++) begin
+      check_count(lane_addr(k, HEC_ERROR_COUNT), 0, 0, "bad HECs after a short core reset");
+      check_count(lane_addr(k, LOCK_LOSS_COUNT), 0, 0, "lock kept through short core resets");
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_count(port_addr(p, PORT_PACKET_COUNT), count);
+      low = count_between(delivery_times[p], release_time, host_taken_time - 20.0);
+      high = count_between(delivery_times[p], release_time, host_response_time + 20.0);
+      note($sformatf("port %0d counted %0d packets since a short core reset, %0d to %0d delivered", p, count, low, high));
+      if (count < low || count > high)
+        fail($sformatf("port %0d counted %0d packets since a short core reset, %0d to %0d delivered",
+                       p, count, low, high));
+    end
+    for (int k = 0; k < 8; k++)
+      expect_delivery_after(k, release_time + 200.0);
+    order_from[2] = port_sequence[2];
+    order_from[3] = port_sequence[3];
+    order_check[2] = 1'b1;
+    order_check[3] = 1'b1;
+  endtask
+
+  // Shortest rx resets in mid-traffic, on unbonded lane 1 and on bonded lane 6.
+  task automatic short_rx_resets();
+    int lanes [2];
+    real phase_ns [2];
+    real start [2];
+    real release_time [2];
+    int aborts [2];
+    int count;
+    real period;
+
+    lanes = '{1, 6};
+    phase_ns = '{0.4, 1.9};
+    for (int i = 0; i < 2; i++)
+      read_count(lane_addr(lanes[i], ABORT_COUNT), aborts[i]);
+    for (int i = 0; i < 2; i++) begin
+      period = RX_PERIOD_NS / (1.0 + 1.0e-6 * rx_ppm[lanes[i]]);
+      @(posedge rx_clk[lanes[i]]);
+      wait_ns(phase_ns[i]);
+      start[i] = $realtime;
+      rx_rst_n[lanes[i]] = 1'b0;
+      wait_ns(real'(RX_RESET_CYCLES) * period);
+      release_time[i] = $realtime;
+      rx_rst_n[lanes[i]] = 1'b1;
+      note($sformatf("rx_rst%0d_n held %0d rx cycles", lanes[i], RX_RESET_CYCLES));
+      forbid_span(lanes[i], start[i] + RX_PERIOD_NS, release_time[i] + 350.0);
+      allow_loss(lanes[i], start[i] - 400.0, release_time[i] + 2500.0);
+    end
+    forbid_span(7, start[1] + 150.0, release_time[1] + 350.0);
+    allow_port_loss(3, start[1] - 1500.0, release_time[1] + 4500.0);
+    wait_ns(3000.0);
+    for (int i = 0; i < 2; i++) begin
+      read_count(lane_addr(lanes[i], ABORT_COUNT), count);
+      if (count != aborts[i] + 1)
+        fail($sformatf("lane %0d counted %0d stream breaks for one shortest rx reset", lanes[i], count - aborts[i]));
+      check_read(lane_addr(lanes[i], RX_STATUS), 32'h7, 32'h1, "relocked after a shortest rx reset");
+      check_count(lane_addr(lanes[i], LOCK_LOSS_COUNT), 0, 0, "no lock loss counted after a shortest rx reset");
+    end
+    expect_delivery_after(1, release_time[0] + 1000.0);
+    check_read(port_addr(3, PORT_STATUS), 32'h3, 32'h1, "port 3 merging again after a shortest rx reset");
+  endtask
+
+  // Shortest ring reset in mid-traffic with a read in flight. Traffic is untouched, so no loss
+  // window is opened, and counters keep counting.
+  task automatic short_ring_reset();
+    int previous;
+    int latest;
+    int ticket;
+    real release_time;
+    logic [31:0] data;
+    bit error;
+    bit lost;
+
+    read_count(port_addr(1, PORT_PACKET_COUNT), previous);
+    host_post(1'b0, lane_addr(4, PACKET_COUNT), 32'h0, ticket);
+    wait (host_state == HOST_WAIT);
+    @(posedge ring_clk);
+    wait_ns(4.5);
+    ring_rst_n = 1'b0;
+    wait_ns(real'(RING_RESET_CYCLES) * RING_PERIOD_NS);
+    release_time = $realtime;
+    ring_rst_n = 1'b1;
+    note($sformatf("ring_rst_n held %0d ring cycles", RING_RESET_CYCLES));
+    reg_access(1'b0, top_addr(BOND), 32'h0, data, error, lost);
+    if (!result_lost[ticket % RESULTS])
+      fail("the read in flight at a shortest ring reset was answered");
+    if (lost || error)
+      fail("the request in the first cycle after a shortest ring reset was not performed");
+    else if (data != 32'hC)
+      fail($sformatf("BOND reads %08x after a shortest ring reset, written C", data));
+    if (host_taken_time - release_time > 3.0 * RING_PERIOD_NS + 1.0)
+      fail($sformatf("reg_req_ready rose %0.1f ns after a shortest ring reset", host_taken_time - release_time));
+    check_read(lane_addr(7, BER_WINDOW), 32'hFFFF_FFFF, 32'd1234, "BER_WINDOW kept through a shortest ring reset");
+    read_count(port_addr(1, PORT_PACKET_COUNT), latest);
+    if (latest < previous)
+      fail($sformatf("port 1 packet count fell from %0d to %0d over a ring reset", previous, latest));
+  endtask
+
   // RUN: RESETS
   task automatic run_resets();
     real start;
@@ -1909,6 +2065,9 @@ module pcs_top_tb;
     order_check[2] = 1'b1;
     order_check[3] = 1'b1;
     wait_ns(2500.0);
+    short_core_resets();
+    short_rx_resets();
+    short_ring_reset();
 
     // ring reset with a read in flight
     reg_write(top_addr(MARKER_TIMEOUT), 32'd300);
@@ -2401,6 +2560,8 @@ module pcs_top_tb;
         check_read(port_addr(p, PORT_STATUS), 32'h4, 32'h4, "port gated with both lanes idle");
       if (sw_valid != 4'h0)
         fail("a port holds a word valid while gated");
+      if (cycle == 1)
+        idle_core_resets();
       for (int k = 0; k < 8; k++) begin
         wait_ns(10.0 + 0.1 * real'(random_range(RNG_SEQUENCE, 0, 400)));
         set_los(k, 1'b0);
@@ -2488,6 +2649,31 @@ module pcs_top_tb;
       expect_no_loss(p);
     for (int k = 0; k < 8; k++)
       expect_delivery_after(k, replug + 2000.0);
+  endtask
+
+  // Four shortest core resets while every lane is idle with loss of signal, at four points of
+  // the rx_clk0 period. Nothing may reach the switch, every port must close its gate again
+  // after the hold, and the core counters stay at zero.
+  task automatic idle_core_resets();
+    real start;
+    real release_time;
+
+    switch_quiet = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      core_reset_pulse(0, RX_PERIOD_NS * (real'(n) + 0.5) / 4.0, start, release_time);
+      forbid_stale(release_time, start - 50.0);
+      wait_ns(100.0);
+      for (int p = 0; p < 4; p++)
+        check_read(port_addr(p, PORT_STATUS), 32'h7, 32'h4, "port gated again after a short core reset while idle");
+    end
+    for (int k = 0; k < 8; k++) begin
+      check_read(lane_addr(k, CORE_STATUS), 32'h7F, 32'h04, "lane idle after a short core reset");
+      check_count(lane_addr(k, PACKET_COUNT), 0, 0, "packets after a short core reset while idle");
+      check_count(lane_addr(k, ABORT_COUNT), 0, 0, "stream breaks after a short core reset while idle");
+    end
+    for (int p = 0; p < 4; p++)
+      check_count(port_addr(p, PORT_PACKET_COUNT), 0, 0, "switch packets after a short core reset while idle");
+    switch_quiet = 1'b0;
   endtask
 
   // Every rx reset seen on the core side sends exactly one stream-break word, also in an idle
@@ -4389,6 +4575,7 @@ module pcs_top_tb;
       response_age = 100;
       core_reset_cycles = 0;
       core_reset_edges = 0;
+      last_core_rise = 0.0;
       host_sent = 0;
       host_done = 0;
       host_state = HOST_IDLE;
@@ -4407,6 +4594,7 @@ module pcs_top_tb;
       end
     end
     monitor_on = 1'b0;
+    switch_quiet = 1'b0;
     store_full = 1'b0;
     go_time = 0.0;
     idle_min = 512;

@@ -5,9 +5,15 @@ package pcs_top_tb_pkg;
   // CLOCKS
   localparam real CORE_HIGH_NS = 0.4849;
   localparam real CORE_LOW_NS = 0.4848;
+  localparam real CORE_PERIOD_NS = CORE_HIGH_NS + CORE_LOW_NS;
   localparam real RX_PERIOD_NS = 3.1030303;     // 32 bits at 10.3125 Gb/s
   localparam real RING_PERIOD_NS = 10.0;
   localparam real BLOCK_NS = 6.4;
+
+  // SHORTEST RESETS
+  localparam int CORE_RESET_CYCLES = 3;
+  localparam int RX_RESET_CYCLES = 6;           // the bit window fills with zeros
+  localparam int RING_RESET_CYCLES = 3;
 
   // LINE FORMAT
   localparam logic [1:0] SYNC_DATA = 2'b10;     // {h1, h0}

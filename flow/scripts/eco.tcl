@@ -3,9 +3,10 @@ source [file dirname [info script]]/backend.tcl
 
 # HOLD ECO ON THE ROUTED DATABASE
 # The routed database is extracted and timed at each corner; where hold is
-# missed, hold buffers go in, only the new and resized cells move, and only
-# the nets whose pins changed or moved are routed again. A level without
-# misses keeps its routing as it is.
+# missed, hold buffers go in, only the new and resized cells move, the global
+# route is brought up to date for the nets whose pins changed or moved, and
+# the signal nets are routed again from the guides. A level without misses
+# keeps its routing as it is.
 set corners {SS TT FF}
 load_corners 6_2_route $corners
 set ::clock_tree_built 1
@@ -94,6 +95,66 @@ proc split_slow_nets {pins} {
 
 set slow_pins [slew_violators]
 puts "eco: [llength $slow_pins] loads over the slew limit"
+
+# ROUTING FROM THE GUIDES
+# Incremental routing of an ECO does not converge here. The top stopped on
+# DRT-1231 at a scan enable pin in runs 24, 27 and 28, and run 33's lane at
+# u_rx.u_bit_window.history_q[63]/SE in the first pass, while the same
+# placements routed from their guides reached no marker. So every signal
+# net loses its wires and is routed again from the guides, which the ECO's
+# incremental global route has brought up to date. Should DRT-1231 or
+# markers remain, the nets named lose their wires once more and the routing
+# repeats, up to six rounds.
+rename detailed_route ::drt_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed routed signal nets destroyed, routing from the guides"
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    file delete -force $report
+    utl::teeStringBegin
+    set failed [catch {::drt_detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    set nets {}
+    if {$failed} {
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        error $message
+      }
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      lappend nets [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco: DRT-1231 at $pin"
+    } elseif {[file exists $report]} {
+      set channel [open $report]
+      foreach name [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      close $channel
+    }
+    if {$failed && $attempt == 6} {
+      error "eco: routing stopped on DRT-1231 six times"
+    }
+    if {[llength $nets] == 0 || $attempt == 6} {
+      return
+    }
+    puts "eco: wires of [llength $nets] nets destroyed, routing again (attempt $attempt)"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 
 # Pins of each net and place of each instance, before the edit.
 proc snapshot {block} {

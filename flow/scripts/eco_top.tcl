@@ -37,66 +37,6 @@ proc repair_timing {args} {
 }
 set eco_lane_early_derate 0.88
 
-# Incremental routing of the ECO did not converge at the top. Run 24 stopped
-# three times on DRT-1231 at one scan enable pin. Runs 27 and 28 met DRT-1231
-# at u_port2.u_records1.payload_n_q[41]/SE in the first pass; run 27 then
-# stood at 465 markers from its fifth pass to its 64th, and run 28 went from
-# 465 to 1,347. The same placement routed from its guides reached no marker
-# (run 28's route stage), so every signal net here loses its wires and is
-# routed again from the guides, which the ECO's incremental global route has
-# brought up to date. Should DRT-1231 or markers remain, the nets named lose
-# their wires once more and the routing repeats, up to six rounds.
-rename detailed_route ::drt_detailed_route
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco_top: wires of all $destroyed routed signal nets destroyed, routing from the guides"
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    file delete -force $report
-    utl::teeStringBegin
-    set failed [catch {::drt_detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    set nets {}
-    if {$failed} {
-      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        error $message
-      }
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      lappend nets [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "eco_top: DRT-1231 at $pin"
-    } elseif {[file exists $report]} {
-      set channel [open $report]
-      foreach name [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]] {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend nets $net
-        }
-      }
-      close $channel
-    }
-    if {$failed && $attempt == 6} {
-      error "eco_top: routing stopped on DRT-1231 six times"
-    }
-    if {[llength $nets] == 0 || $attempt == 6} {
-      return
-    }
-    puts "eco_top: wires of [llength $nets] nets destroyed, routing again (attempt $attempt)"
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
 # SLEW NETS
 # eco.tcl's split_slow_nets looks each net up by the timer's name, and a bus
 # net such as ring_data[138], stored escaped in the database, was then found

@@ -148,7 +148,9 @@ Second round
      - run ``idle`` (rx reset and core reset while unplugged); lane bench
        run ``resets`` at the shortest holds, three ``core_clk`` cycles at
        four phases of ``rx_clk`` (``core_reset_idle``, and in traffic
-       ``core_reset_short``) and six ``rx_clk`` cycles (``rx_reset_short``)
+       ``core_reset_short``), six ``rx_clk`` cycles (``rx_reset_short``)
+       and three ``ring_clk`` cycles (``core_reset_short`` in traffic,
+       ``rx_reset_short`` idle); top bench runs ``resets`` and ``idle``
    * - S2b
      - A stream break or lost record leaves a marker recorded before it in
        the queue, so the resynchronization ends at once on a stale pair and

@@ -691,10 +691,19 @@ def case_core_reset_idle():
 def case_rx_reset_short():
     case = Case("rx_reset_short", 29, 38)
     case.notes.append("rx resets of six rx_clk cycles inside an open packet and in a lane gated by loss of signal;")
-    case.notes.append("each sends one stream break, and the idle lane gates again")
+    case.notes.append("each sends one stream break, and the idle lane gates again; a ring reset of three ring_clk")
+    case.notes.append("cycles in the idle lane leaves it gated")
 
     def rx_reset():
         case.pulse("rx_reset", RX_RESET_CYCLES)
+        case.check(0x7F, CORE_STATUS, 0x04)
+        case.check(0x07, RX_STATUS, 0x04)
+        case.check(0xFFFF, ABORT_COUNT, "aborts")
+        case.tx.idle(100)
+
+    def ring_reset():
+        case.pulse("ring_reset", RING_RESET_CYCLES)
+        case.tx.idle(20)
         case.check(0x7F, CORE_STATUS, 0x04)
         case.check(0x07, RX_STATUS, 0x04)
         case.check(0xFFFF, ABORT_COUNT, "aborts")
@@ -708,7 +717,7 @@ def case_rx_reset_short():
     case.tx.words(packet.words[7:])
     case.packets(6)
     running_checks(case, (0xFFFF, PACKET_COUNT, "packets"), (0xFFFF, ABORT_COUNT, "aborts"))
-    idle_lane(case, rx_reset)
+    idle_lane(case, rx_reset, ring_reset)
     case.packets(6)
     case.finish()
     common_end_checks(case)

@@ -8,13 +8,12 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The block is not signed off. Release 1.0 rests on run 32, one
-uninterrupted ``make signoff`` of commit ``c0f7d8e`` from an empty build
-folder (runs/14): ``signoff`` passes at both levels, and the top meets
-setup and hold in flat timing across both netlists too. The core clock's
-skew across the hierarchy misses its limit on every run so far (106.3 ps
-on runs 31 and 32, 102.3 ps on run 30). What this leaves open is listed at
-the end.
+The block is not signed off. The figures rest on run 33, both levels built
+from an empty build folder with the lane RTL of commit ``318d20a`` (runs/15):
+``signoff`` passes at both levels, and the top meets setup and hold in flat
+timing across both netlists too. The core clock's skew across the hierarchy
+misses its limit on every run so far (123.0 ps on run 33, 106.3 ps on runs
+31 and 32, 102.3 ps on run 30). What this leaves open is listed at the end.
 
 Outline and layers
 ------------------
@@ -115,7 +114,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 32
+Insertion and skew at SS, flat across both levels on run 33
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -126,12 +125,12 @@ Insertion and skew at SS, flat across both levels on run 32
      - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 417.7 and 438.6 ps
-     - 74.0 and 106.3 ps
+     - 415.2 and 435.9 ps
+     - 103.1 and 123.0 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
-     - 229.7 and 241.2 ps
-     - 41.6 and 61.6 ps
+     - 230.6 and 242.2 ps
+     - 41.0 and 60.0 ps
      - 350 ps, skew 80 ps
 
 The skew without derate still takes the early side at the low end of the
@@ -284,7 +283,11 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
 4 fF. ``scan_en`` and ``test_mode`` are constant in each mode (0 in func, 1 in
 shift) and are not timed.
 
-The mean arrivals of run 10 (flow's extraction) are:
+The mean arrivals at the top's registers on run 33 (flow's extraction,
+``7_finish_clocks.rpt``) are below. The hand-off SDC gives each port budget
+against the clock pin of the register whose arrival is nearest that mean
+(``-reference_pin``), so it follows the mean of the database it is written
+from.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +297,13 @@ The mean arrivals of run 10 (flow's extraction) are:
      - TT
      - FF
    * - ``core_clk``
-     - 414.7 ps
-     - 312.1 ps
-     - 254.5 ps
+     - 366.1 ps
+     - 269.7 ps
+     - 215.8 ps
    * - ``ring_clk``
-     - 451.1 ps
-     - 341.6 ps
-     - 282.1 ps
+     - 481.7 ps
+     - 360.9 ps
+     - 295.0 ps
 
 The constraints are in ``flow/constraints``: ``pcs_top_func.sdc`` and
 ``pcs_top_shift.sdc`` for sign-off, and ``pcs_top.sdc`` for the flow, in
@@ -486,10 +489,9 @@ Not checked
 -----------
 
 - The top is not signed off: the core clock's skew misses its limit
-  (below). On run 32 every ``signoff`` check passes, with little margin:
-  setup +2.8 ps at SS on a register-file pin (an estimate), hold +4.7 ps
-  in shift mode at FF; flat timing across both netlists keeps hold +0.9 ps
-  in func mode at FF.
+  (below). On run 33 every ``signoff`` check passes: setup +21.7 ps at SS,
+  hold +11.5 ps at FF on a register-file pin (an estimate); flat timing
+  across both netlists keeps hold +3.6 ps in func mode at FF.
 - The lanes' timing views give the lanes' outputs about 12 ps later than
   flat timing at FF and 22 ps later at SS (run 30, paths from the lanes into
   the top's input registers), although the views' arcs carry no derate
@@ -498,9 +500,9 @@ Not checked
   therefore optimistic by that much on paths launched in a lane; the top's
   hold repair reads the lanes early to cover it, and flat timing is the
   reference. The cause was not found.
-- The core clock's skew across the hierarchy is 106.3 ps against 100 ps
-  (run 32, OCV and CRPR, as run 31; run 30 102.3 ps, run 29 125.4 ps).
+- The core clock's skew across the hierarchy is 123.0 ps against 100 ps
+  (run 33, OCV and CRPR; runs 31 and 32 106.3 ps, run 30 102.3 ps).
   Capture between top and lane registers relies on the flat timing, which
-  passes on run 32.
+  passes on run 33.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

@@ -467,6 +467,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass
      - 55,315 core, skew 106.3 ps routed; SIGNOFF PASS (29); release SIGNOFF PASS (30)
 
+   * - 33
+     - 318d20a (RTL), 27600df (flow)
+     - pcs_lane
+     - from an empty ``build/``; floorplan at 54.5%, ECO routed from the guides; whole ``signoff`` run
+     - 8,897
+     - +128.7 (SS)
+     - 0.0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28)
+
+   * - 33
+     - 318d20a (RTL), 27600df (flow)
+     - pcs_top
+     - from an empty ``build/``, on run 33's lane; whole ``signoff`` run and own scripts, steps run one by one
+     - 48,099
+     - +21.7 (SS); flat func SS +21.7
+     - 0.0
+     - +11.5 (FF, register-file pin); flat +3.6 func FF, +9.4 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 123.0 ps routed; SIGNOFF PASS (29)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -485,5 +509,6 @@ run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
 (the core clock trimmed on the routed top, the ECO's slew margin, run 30),
 ``13_eco_hold_and_run31.rst`` (the lanes' launch in views and flat timing,
 the top's hold margin, run 31), ``14_run32_release.rst`` (one uninterrupted
-``make signoff``, the release runs). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+``make signoff``, the release runs), ``15_run33_buffer_flush.rst`` (the
+buffer flush after a short core reset, run 33). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

@@ -99,11 +99,11 @@ run_checked slvt_share {
 
   # UTILIZATION
   # The placed database is held to the floorplan's window around the plan's
-  # 54 %. A final database adds taps, the tree and repair buffers, and its
+  # 54.5 %. A final database adds taps, the tree and repair buffers, and its
   # figure is printed only.
   set placed [utilization [setting DB_PLACED]]
   verdict [expr {$placed >= 52.0 && $placed <= 60.0}] \
-    [format "pcs_lane utilization %.1f %% placed (plan 54 %%, 52 to 60 allowed), %s" $placed [setting DB_PLACED]]
+    [format "pcs_lane utilization %.1f %% placed (plan 54.5 %%, 52 to 60 allowed), %s" $placed [setting DB_PLACED]]
   if {[setting DB_FINAL] ne ""} {
     puts [format "     pcs_lane utilization %.1f %% final, %s" [utilization [setting DB_FINAL]] [setting DB_FINAL]]
   }

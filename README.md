@@ -12,122 +12,135 @@ two 128x64 register files per port, and hands them to the switch on four
 eight times; the top (`pcs_top`) holds the lanes, the ports and the register
 ring master.
 
-<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 32" width="480">
+<img src="runs/pictures/pcs_top_routed.png" alt="pcs_top routed, run 33" width="480">
 
-The picture is the routed top of run 32 (429.4 by 133.9 um die, scaled down
-from the flow's 6_final.png, which is byte-identical to run 31's): the eight
-lanes in a row along the south edge, the four ports' staging buffers upright
-above them, the switch ports along the north edge and the ring master at the
-west end.
+The picture is the routed top of run 33 (429.4 by 133.9 um die, scaled down
+from the flow's 6_final.png): the eight lanes in a row along the south edge,
+the four ports' staging buffers upright above them, the switch ports along
+the north edge and the ring master at the west end.
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 rests on commit `c0f7d8e`
-and its run 32: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-from a clean clone with an empty `build/` and an empty `HOME` (runs/14).
-`signoff` passes at both levels, and so do its release runs (`signoff run
---release`: lane 29 checks, top 30).
-The design is **not signed off**, because one target of the
-specification is missed in the project's own script:
+**Not signed off.** The figures below come from run 33 (runs/15), built from
+an empty `build/` in a clean clone: the lane and the top from the RTL of
+commit `318d20a`, which mends the elastic buffer's realignment after a short
+core reset, with the flow of commit `27600df`, and the checks on commit
+`191a5f4`. Release 1.0 (commit `c0f7d8e`, run 32) has the short core reset
+fault and is superseded. `signoff` passes at both levels, and so does every
+own script but one target of the specification:
 
-- core_clk skew across the hierarchy, **106.3 ps against 100 ps** (run 32,
+- core_clk skew across the hierarchy, **123.0 ps against 100 ps** (run 33,
   `scripts/clock_tree.tcl`, pending row `clock_tree`; best figure 102.3 ps,
   run 30).
 
-`make signoff` therefore exits with a failure on that one script, and on
-nothing else. Figures below come from run 32 unless a row names another run;
-later commits change only the records and documents. The RTL is that of
-commit `cc0710c` (top) and `3f73a7d` (lane).
+Run 33 ran its steps as separate commands, not as one `make signoff`: the
+lane's and the top's builds (`make signoff-build`, restarted twice after the
+flow fixes of `8655ede` and `27600df`), then `make signoff-lane` and `make
+signoff-top` with `SIGNOFF_ARGS=--record`, `make own-checks`, `make
+scan-final`, `make xcheck` and `make handoff`. Later commits change only the
+records and documents. The RTL is that of commit `cc0710c` (top) and
+`318d20a` (lane).
 
-- Lane: **SIGNOFF PASS**, 28 checks (`runs/excerpts/run32_pcs_lane_signoff.txt`);
-  release run **SIGNOFF PASS**, 29 checks (`runs/excerpts/run32_pcs_lane_release.txt`).
-- Top: **SIGNOFF PASS**, 29 checks (`runs/excerpts/run32_pcs_top_signoff.txt`);
-  release run **SIGNOFF PASS**, 30 checks (`runs/excerpts/run32_pcs_top_release.txt`).
-- Own scripts (`runs/excerpts/run32_pcs_top_own.txt`): flat timing passes
-  in both modes at every corner; the Gray buses, SLVT share, idle power and
-  scan hops pass; the core clock's skew fails. `make scan-final`, `make
+- Lane: **SIGNOFF PASS**, 28 checks (`runs/excerpts/run33_pcs_lane_signoff.txt`).
+- Top: **SIGNOFF PASS**, 29 checks (`runs/excerpts/run33_pcs_top_signoff.txt`).
+- Own scripts (`runs/excerpts/run33_pcs_top_own.txt`): flat timing passes
+  in both modes at every corner; the Gray buses, SLVT share and scan hops
+  pass; idle power passes on a rerun alone (Open); the core clock's skew
+  fails. `make scan-final`, `make
   xcheck` and `make handoff`: pass.
-- `runs/signoff.csv` holds both levels' figures from run 32.
+- `runs/signoff.csv` holds both levels' figures from run 33.
+- The `signoff run --release` runs were not repeated on run 33.
 
-Closed: every `signoff` check and release bar at both levels, and every
-own script but the skew. What stays open is listed under Open below.
+Closed: every `signoff` check at both levels, and every own script but the
+skew. What stays open is listed under Open below.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane function, 10 bench runs | pass | pass | `signoff` bench, run 28 |
-| top function, 25 bench items | pass | pass | `signoff` bench, run 28 |
+| lane function, 11 bench runs | pass | pass | `signoff` bench, run 33 |
+| top function, 25 bench items | pass | pass | `signoff` bench, run 33 |
 | port bench: T1 skew and T3 queue cases, burst patterns | pass | pass, 16 cases fail on the RTL before `961eb69` | `scripts/port_check.sh` |
 | capture through both levels' clock controllers | two pulses at each of 26 roots | pass, 12 captures | `scripts/capture_check.sh` |
-| `bench_line_rate_pct` | 100 | 100 | `signoff` figures, run 28 |
-| `bench_drain_words_per_cycle` | 1.0 | 1 | `signoff` figures, run 28 |
-| lane mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 28 |
-| top mutants (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `signoff --only mutants`, commit `cc0710c` |
-| top mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 28 |
-| lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,974 | run 28 |
-| top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 28 |
-| lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | run 28 |
-| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**; release run **SIGNOFF PASS**, 29 checks | runs 28, 30, 31 and 32 |
-| lane final, SS / TT / FF | setup and hold met | setup +97.4 / +374.1 / +408.1 ps, hold +26.8 / +17.0 / +9.9 ps (func), FF hold +9.9 ps in shift | `signoff` slack, runs 19 and 28 |
+| `bench_line_rate_pct` | 100 | 100 | `signoff` figures, run 33 |
+| `bench_drain_words_per_cycle` | 1.0 | 1 | `signoff` figures, run 33 |
+| lane mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 33 |
+| top mutants (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `signoff --only mutants` on `191a5f4` and `signoff`, run 33 |
+| top mutants and coverage | 85% / 70%, 90% | pass | `signoff`, run 33 |
+| lane cells (synthesis) | 27,000 (1.5 x planned 18,000) | 8,897 | run 33 |
+| top cells (synthesis) | 102,000 (1.5 x planned 68,000) | 48,099 | `signoff` size, run 33 |
+| lane outline | die at most 3,125 um2 | 40.176 x 77.760 um, 3,124.1 um2 | `signoff` goals, run 33 |
+| lane whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 33 |
+| lane final, SS / TT / FF | setup and hold met | setup +128.7 / +384.7 / +411.0 ps, hold +26.9 / +16.6 / +9.6 ps (func), worst hold +9.4 ps | `signoff` slack, run 33 |
 | lane static IR drop | <= 0.8% | 0.42% (2.62 mV), estimate | `signoff` ir, runs 19 and 28 |
 | lane clock slew at TT | <= 60 ps | 46.5 ps | `signoff` clocks, run 19 |
-| lane idle standard-cell power | <= 15% of full load | 14.3% (0.465 of 3.251 mW), estimate | `scripts/idle_power.tcl`, run 28 |
-| lane utilization, placed | 52 to 60% | 55.3% | `scripts/slvt_share.tcl`, run 32 |
-| lane utilization, final | reported | 60.3% | `scripts/slvt_share.tcl`, run 32 |
-| top `signoff` checks | every check passes | 29 passed | run 32 |
-| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release run **SIGNOFF PASS**, 30 checks | run 32 |
-| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +2.8 (register-file pin, estimate) / +165.8 / +225.0 ps, hold +30.7 / +19.5 / +10.2 ps | `signoff` slack, run 32 |
-| top timing, shift SS / TT / FF | setup and hold met | setup +313.9 / +486.2 / +550.6 ps, hold +30.7 / +19.5 / +4.7 ps | `signoff` slack, run 32 |
-| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass: hold func +9.1 / +5.5 / +0.9 ps, shift +24.6 / +16.0 / +8.5 ps; setup func SS +2.8 ps (run 30: hold -4.3 ps func FF) | `scripts/flat_timing.tcl`, run 32 |
-| top slew | <= 320 ps | pass | `signoff` electrical, run 32 |
+| lane idle standard-cell power | <= 15% of full load | 14.3% (0.467 of 3.266 mW), estimate | `scripts/idle_power.tcl`, run 33 |
+| lane utilization, placed | 52 to 60% | 54.4% | `scripts/slvt_share.tcl`, run 33 |
+| lane utilization, final | reported | 59.4% | `scripts/slvt_share.tcl`, run 33 |
+| top `signoff` checks | every check passes | 29 passed | run 33 |
+| top whole `signoff` run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | run 33 |
+| top timing, signoff's extraction, func SS / TT / FF | setup and hold met | setup +21.7 / +161.5 / +226.7 ps, hold +29.8 / +19.2 / +11.5 ps (register-file pin, estimate) | `signoff` slack, run 33 |
+| top timing, shift SS / TT / FF | setup and hold met | setup +316.7 / +487.3 / +567.1 ps, hold +29.8 / +19.2 / +11.5 ps | `signoff` slack, run 33 |
+| top flat timing across both netlists, both modes, SS / TT / FF | no negative slack | pass: hold func +11.4 / +8.6 / +3.6 ps, shift +25.2 / +16.6 / +9.4 ps; setup func SS +21.7 ps | `scripts/flat_timing.tcl`, run 33 |
+| top slew | <= 320 ps | pass | `signoff` electrical, run 33 |
 | top clock slew at TT | <= 60 ps | 24.7 ps | `signoff` clocks, run 29 |
-| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 32 |
-| top IR drop | <= 2.2% | 1.83% (11.5 mV), estimate | `signoff` ir, run 32 |
-| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 32 |
-| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 438.6 ps, **skew 106.3 ps** (run 30: 102.3 ps, run 29: 125.4 ps) | `scripts/clock_tree.tcl`, run 32 |
-| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 241.2 ps, 61.6 ps | `scripts/clock_tree.tcl`, run 32 |
-| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 76.9 ps, delay up to 148.9 ps | `scripts/gray_buses.tcl`, run 32 |
-| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.539 of 53.319 mW), estimate | `scripts/idle_power.tcl`, run 32 |
-| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.2%) | `scripts/slvt_share.tcl`, run 32 |
-| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 32 |
-| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,378 to 3,387 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 32 |
+| top routing, DRC, LVS | clean | 0 router markers, pass, pass | `signoff`, run 33 |
+| top IR drop | <= 2.2% | 1.83% (11.5 mV), estimate | `signoff` ir, run 33 |
+| top power, workload at SS | reported | 155.4 mW, estimate | `signoff` power, run 33 |
+| core_clk across the hierarchy, SS, OCV and CRPR | insertion 595 ps, skew 100 ps | insertion 435.9 ps, **skew 123.0 ps** (run 32: 106.3 ps, run 30: 102.3 ps) | `scripts/clock_tree.tcl`, run 33 |
+| rx_clk in each lane, SS, OCV and CRPR | insertion 350 ps, skew 80 ps | 242.2 ps, 60.0 ps | `scripts/clock_tree.tcl`, run 33 |
+| Gray buses across the top (16) | spread 300 ps, delay under one core cycle | pass, spread up to 53.6 ps, delay up to 149.7 ps | `scripts/gray_buses.tcl`, run 33 |
+| whole block idle standard-cell power | <= 15% of full load | 10.4% (5.562 of 53.481 mW), estimate; the first pass stopped on an SDC error, the rerun alone passed | `scripts/idle_power.tcl`, run 33 |
+| SLVT share | <= 28% | 3.3% with the lanes (top alone 3.2%) | `scripts/slvt_share.tcl`, run 33 |
+| scan hops reach only scan inputs | every hop | 8 lane hops, 64 top hops | `scripts/scan_hops.tcl`, run 33 |
+| top scan chains, final netlists | every chain shifts | pass, 8 chains of 3,386 to 3,395 flops through all lanes, 8 or 9 lockup latches | `make scan-final`, run 33 |
 
 `LOCK_OFFSETS` is 66, the planned value. The lane is far smaller than the
-21,000 cells of the estimate (8,962 at synthesis), because the rotating lock
+21,000 cells of the estimate (8,897 at synthesis), because the rotating lock
 search needs no per-engine offset multiplexer; nothing was added to reach a
 size.
 
 ## Open
 
-- core_clk skew across the hierarchy, 106.3 ps against 100 ps (runs 31
-  and 32; run 30 read 102.3 ps, run 29 125.4 ps). The top's ECO trims the
-  core clock on the routed database (a pad ahead of the top's controller
-  and the lane branch's sizes), which balanced the two cross pairings to
-  102.5 ps without credit on runs 31 and 32; the hold buffers and the
-  routing of every net after the trim then moved the skew. The sum of the
-  two pairings is the two levels' own spreads with OCV; the top's latest
-  registers (two leaves of port 0's merge) and the lanes' register-file
-  read clocks are what is left to bring in (runs/12, runs/13). The
-  attempts stand in the pending row.
-- Thin margins on run 32: flat func FF hold +0.9 ps, setup at SS +2.8 ps on
-  a register-file pin (an estimate on the typical-only view), shift FF hold
-  +4.7 ps in `signoff`.
-- The lanes' timing views read the lanes' launch about 12 ps later than
-  flat timing at FF (22 ps at SS, run 30). The views carry no derate of
-  their own (runs/13), and the flow's and `signoff`'s extractions give the
-  same arrivals at a lane output (runs/14); the cause was not found. The
-  top's hold repair reads the lanes' arcs at an early derate of 0.88 to
-  cover it.
-- `make signoff` takes 4 hours 41 minutes on this machine (run 32: 22
-  minutes for the lane and its views, 2 hours 50 minutes for the top
-  through its ECO and GDS, 3 minutes of lane `signoff`, 36 of top
-  `signoff`, 38 of own scripts, 13 for scan shift, four-state check and
-  hand-off views).
+- core_clk skew across the hierarchy, 123.0 ps against 100 ps (run 33; runs
+  31 and 32 read 106.3 ps, run 30 102.3 ps). The top's ECO trims the core
+  clock on the routed database (a pad ahead of the top's controller and the
+  lane branch's sizes); on run 33 the trim left a worst cross pairing of
+  115.3 ps without credit, and the 2,130 cells of the hold repair and the
+  routing of every net after it moved the skew further. The latest sink is
+  now a lane's register-file read clock, the earliest a top register of port
+  2's record queue. The attempts stand in the pending row.
+- Thin margins on run 33: flat func FF hold +3.6 ps; hold at FF +11.5 ps on
+  a register-file pin (an estimate on the typical-only view).
+- The lanes' timing views read the lanes' launch later than flat timing at
+  FF (about 12 ps on run 31). The views carry no derate of their own
+  (runs/13), and the flow's and `signoff`'s extractions give the same
+  arrivals at a lane output (runs/14); the cause was not found. The top's
+  hold repair reads the lanes' arcs at an early derate of 0.88 to cover it.
+- The top bench gives the three-cycle core reset in traffic and with every
+  lane idle, and the six-cycle rx reset and three-cycle ring reset in traffic
+  only; the lane bench gives all three minimum holds in traffic and idle.
+  Two further mutants, made by hand on the lane and not part of `signoff`,
+  survive the lane bench: a core-gate hold of 4 cycles instead of 16 (the
+  realignment keeps `stat_idle` low for about 23 cycles anyway) and no
+  core-gate hold on an rx reset.
+- A request already inside the synchronizer of a stopped rx domain is still
+  taken when that clock returns, with the direction, address and data the
+  node holds by then, which after a ring reset can belong to a later access
+  (interface specification, Where requests meet). It needs a stopped rx
+  clock and a ring reset; the RTL is not changed for it.
+- `scripts/idle_power.tcl` stopped once on run 33 in its whole-block part
+  while `make handoff` ran beside it (`phy1_data[28] already has an input
+  delay with a reference pin`, reading the top's func SDC); run again alone
+  it passed. The cause was not found.
+- `make signoff` was not run as one command on run 33; its steps ran one by
+  one (Status). Run 32 timed the whole command at 4 hours 41 minutes.
+- The `signoff run --release` runs were not repeated on run 33.
 - The top's routing sessions need about 31 GB. Two at once on this 47 GB
   machine end in the out-of-memory killer.
 - Four top mutants survive (26 of 30 caught): ring master write data bit 25
-  (no register holds it), a register file read enable stuck on, an idle gate
-  release count and a ring reset synchronizer released one edge early, all
-  without an effect at the ports that the specification fixes.
+  (no register holds it), a register file read enable stuck on, the rx idle
+  gate's release count reset on the wrong sense of the flush, and a ring
+  reset synchronizer released one edge early, all without an effect at the
+  ports that the specification fixes.
 - Two additions to the top bench (counter clears on every lane and port, and
   channel skew in the flush run) were chosen after a mutation report that
   quotes RTL names had been seen, so the top bench is not written from the
@@ -136,6 +149,9 @@ size.
   specification's figure added, as `signoff` counts it (7.7 mW for each
   128x64 file at the workload); the requirements take 2 mW a file. Drop and
   power are designed to the larger figure.
+- `runs/probes` holds probe scripts outside the build and CI. Each ran on the
+  databases of the run that its header names (runs 25 to 32, commits up to
+  `c0f7d8e`) and was not run on run 33.
 
 Every open item of a sign-off check stands in `signoff/pending` with its
 figure.

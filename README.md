@@ -38,6 +38,7 @@ lane's and the top's builds (`make signoff-build`, restarted twice after the
 flow fixes of `8655ede` and `27600df`), then `make signoff-lane` and `make
 signoff-top` with `SIGNOFF_ARGS=--record`, `make own-checks`, `make
 scan-final`, `make xcheck` and `make handoff`. Later commits change only the
+plan figure that `scripts/slvt_share.tcl` prints (54.5%), the
 records and documents. The RTL is that of commit `cc0710c` (top) and
 `318d20a` (lane).
 

@@ -146,10 +146,11 @@ proc ::top_slew_violators {} {
 # database with its extracted parasitics and before the hold repair, the
 # tree step's pairings are read again (clock_pairs.tcl): a pad goes ahead of
 # the top's controller where the lanes come late, the master that leaves the
-# least worst pairing over the lanes (or none), and each buffer of the lane
-# branch takes the size that leaves the least worst pairing of its lanes.
-# New and resized cells are placed and routed with the rest of the ECO; a new
-# net has no extracted parasitics until then and is timed on its pins' load.
+# least worst pairing over the lanes (or none), and the pads there are sized
+# for the same objective; the lane branch is left as it is (see below).
+# New and resized cells are placed and routed with the rest of the ECO; until
+# then a new or changed net is estimated from the placement (outlier_changes
+# sets that source), and the rest keep their extracted parasitics.
 proc level_changes_wanted {} {
   return 1
 }
@@ -188,6 +189,402 @@ proc trim_report {label lanes} {
   }
 }
 
+# OUTLYING SINKS OF THE TOP'S TREE
+# The two pairings across the levels add up to the top's own spread (its
+# latest late arrival less its earliest early one) and the lanes', so the
+# balance below cannot bring the skew under half their sum. On run 33's
+# routed top, three registers hung alone on branch buffers of the port trees
+# (u_port2.u_records1.payload_n_q[120] at 351.0 ps late, 296.5 ps early, on
+# clkbuf_5_19__f_u_port2.gated_clk), and four leaves of the ports' merge
+# counters sat 90 to 112 um from their parents across the die (leaves 288
+# and 289 of port 0, 304 and 305 of port 3: 27 ps of wire and an input slew
+# of 86 ps ahead of the leaf, 435.9 ps late), while the rest of the top's
+# registers lay between 381 and 420 ps: a spread of 139.4 ps where the body
+# gave 98 ps (runs/16). Before the balance, each round here takes the
+# latest and the earliest register and tries, on the extracted parasitics:
+#
+# - for the latest, a repeater that drives its leaf and the sibling leaves
+#   within outlier_group_um of it from the parent's net, or from one of the
+#   two nets above it in the same gated tree (never above a clock gate),
+#   halfway between that net's driver and the leaves, in each of
+#   repeater_masters (a larger leaf is tried after, as before);
+# - for the earliest, a buffer ahead of the register alone, at the register,
+#   or ahead of its whole leaf, in each of delay_masters.
+#
+# The candidate that leaves the least spread (then the one whose register
+# lies nearest the median late arrival) is kept if it gains at least
+# outlier_gain ps and the worst setup slack stays at least
+# min(its value before, outlier_setup_floor); one refused for setup is not
+# tried again. The rounds end when neither end gains. Nets that a change
+# touches are estimated from the placement with the tree's wire (M5), the
+# rest keep their extracted parasitics; the ECO routes them later.
+set outlier_rounds 12
+set outlier_gain 0.5
+set outlier_group_um 20.0
+set outlier_setup_floor 10.0
+set repeater_masters {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set outlier_buffers 0
+set outlier_refused {}
+set outlier_applied {}
+
+# The top's registers and register files on core_clk (their clock pins,
+# read once), and their late and early arrivals at the balance corner, as
+# top_arrivals reads them, in ps. Only the arrivals up to the registers'
+# clock pins are brought up to date, which is all that the tree changes
+# here need; setup is read in full once a change is chosen.
+proc top_sink_pins {} {
+  if {![info exists ::top_sink_pins]} {
+    set ::top_sink_pins {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match u_lane* $name] && ![string match *lockup* $name]} {
+        lappend ::top_sink_pins $pin
+        set iterm [sta::sta_to_db_pin $pin]
+        set ::top_sink_named([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) $pin
+      }
+    }
+    stop_on [expr {[llength $::top_sink_pins] == 0}] "core_clk reaches none of the top's registers"
+  }
+  return $::top_sink_pins
+}
+
+proc top_sink_arrivals {{pins all}} {
+  global balance_corner
+  set rows {}
+  if {$pins eq "all"} {
+    set pins [top_sink_pins]
+  }
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+    set late [clock_arrival_at $pin core_clk $balance_corner max]
+    set early [clock_arrival_at $pin core_clk $balance_corner min]
+    if {$late ne "" && $early ne ""} {
+      lappend rows [list $pin [expr {$late * 1e12}] [expr {$early * 1e12}]]
+    }
+  }
+  return $rows
+}
+
+# The latest late arrival and the earliest early one, each with its pin.
+proc top_ends {} {
+  set rows [top_sink_arrivals]
+  set latest [lindex [lsort -real -decreasing -index 1 $rows] 0]
+  set earliest [lindex [lsort -real -increasing -index 2 $rows] 0]
+  list [lindex $latest 1] [lindex $latest 0] [lindex $earliest 2] [lindex $earliest 0]
+}
+
+proc top_spread {} {
+  lassign [top_ends] late - early -
+  expr {$late - $early}
+}
+
+# The top's registers whose clock a change at a net can move: every
+# register below that net, through buffers, inverters and clock gates.
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[info exists ::top_sink_named($name)]} {
+        lappend found $::top_sink_named($name)
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A candidate's score: the top's spread, and then how far the register it
+# moves lies from the median late arrival, so that of two changes that leave
+# the same spread (the other end binds) the one nearer the middle is kept.
+# Only the registers below the net the change hangs on are read again; the
+# others keep the round's reading (baseline, by pin name).
+proc candidate_score {pin scope baseline} {
+  set rows [dict values [dict merge $baseline [dict create {*}[concat {*}[lmap row [top_sink_arrivals $scope] {
+    list [get_full_name [lindex $row 0]] $row
+  }]]]]]
+  set late [lsort -real -index 1 $rows]
+  set early [lsort -real -index 2 $rows]
+  set spread [expr {[lindex $late end 1] - [lindex $early 0 2]}]
+  set own [clock_arrival_at $pin core_clk $::balance_corner max]
+  list [expr {round($spread * 10) / 10.0}] [expr {abs($own * 1e12 - $::outlier_median)}] $spread
+}
+
+# The worst setup slack over the corners, in ps. (Reading it for one corner
+# with find_timing_paths -scenes left the next net estimate crashing in
+# est::computeAverageCutResistance, on run 33's routed top.)
+proc setup_worst {} {
+  expr {[sta::worst_slack_cmd max] * 1e12}
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nets that a change touches are estimated from the placement with the
+# tree's wire (set_wire_rc -clock in outlier_changes); the rest keep their
+# extracted parasitics.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    set found [sta::find_net [$net getName]]
+    stop_on [expr {$found eq "NULL" || $found eq ""}] "eco_top: net [$net getName] not found by the timer"
+    est::estimate_parasitic_net $found
+  }
+}
+
+# A buffer between a net (input) and some of its loads, which now hang on
+# origin, placed at x y (DBU).
+proc outlier_buffer {master input loads x y origin} {
+  global block
+  set name outlier_buf_[incr ::outlier_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  estimate_nets [lsort -unique [list $input $origin $net]]
+  return $buffer
+}
+
+# Takes a buffer of outlier_buffer out again: its loads return to origin.
+proc outlier_unbuffer {buffer loads origin} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $origin
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_nets [lsort -unique [list $input $origin]]
+}
+
+# Candidates for the latest register: each is a list of a label and a
+# script that makes the change and one that undoes it.
+proc late_candidates {pin} {
+  global outlier_group_um repeater_masters
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [driver_inst [$iterm getNet]]
+  set candidates {}
+  if {![is_tree_buffer $leaf]} {
+    return $candidates
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  lassign [inst_xy $leaf] leaf_x leaf_y
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [$parent_net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![is_tree_buffer $inst]} {
+      continue
+    }
+    lassign [inst_xy $inst] x y
+    if {hypot($x - $leaf_x, $y - $leaf_y) <= [dbu $outlier_group_um]} {
+      lappend group $load
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set centre_x [expr {$sum_x / double([llength $group])}]
+  set centre_y [expr {$sum_y / double([llength $group])}]
+  set attach $parent_net
+  for {set level 1} {$level <= 3} {incr level} {
+    set source [driver_inst $attach]
+    if {$source eq "NULL"} {
+      break
+    }
+    lassign [inst_xy $source] x y
+    foreach master $repeater_masters {
+      lappend candidates [list "repeater $master from [$attach getName] for [llength $group] leaves" \
+        [list outlier_buffer $master $attach $group [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] $parent_net] \
+        [list $group $parent_net] $attach]
+    }
+    # Up the same gated tree only: the next net must be a buffer's input.
+    if {![is_tree_buffer $source]} {
+      break
+    }
+    set attach [[$source findITerm A] getNet]
+  }
+  return $candidates
+}
+
+proc early_candidates {pin} {
+  global delay_masters
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set leaf [driver_inst $net]
+  set candidates {}
+  # Two microns to the side of the pin it drives: a net estimate with both
+  # pins at one place crashed in est::computeAverageCutResistance on run
+  # 33's routed top. The ECO's legalization places it.
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x + [dbu 2.0]}]
+  foreach master $delay_masters {
+    lappend candidates [list "buffer $master ahead of [[$iterm getInst] getName]" \
+      [list outlier_buffer $master $net [list $iterm] $x $y $net] [list [list $iterm] $net] $net]
+  }
+  if {[is_tree_buffer $leaf]} {
+    set input [[$leaf findITerm A] getNet]
+    lassign [inst_xy $leaf] x y
+    set x [expr {$x - [dbu 2.0]}]
+    foreach master $delay_masters {
+      lappend candidates [list "buffer $master ahead of leaf [$leaf getName]" \
+        [list outlier_buffer $master $input [list [$leaf findITerm A]] $x $y $input] [list [list [$leaf findITerm A]] $input] $input]
+    }
+  }
+  return $candidates
+}
+
+proc swap_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc try_candidate {candidate} {
+  lassign $candidate label make undo scope
+  set made [{*}$make]
+  if {[lindex $make 0] eq "outlier_buffer"} {
+    return [list outlier_unbuffer $made {*}$undo]
+  }
+  return $undo
+}
+
+proc outlier_round {side setup_floor} {
+  set rows [top_sink_arrivals]
+  set latest [lindex [lsort -real -decreasing -index 1 $rows] 0]
+  set earliest [lindex [lsort -real -increasing -index 2 $rows] 0]
+  set spread [expr {[lindex $latest 1] - [lindex $earliest 2]}]
+  set pin [lindex [expr {$side eq "late" ? $latest : $earliest}] 0]
+  set candidates [expr {$side eq "late" ? [late_candidates $pin] : [early_candidates $pin]}]
+  set baseline [dict create]
+  foreach row $rows {
+    dict set baseline [get_full_name [lindex $row 0]] $row
+  }
+  set scopes [dict create]
+  set scored {}
+  foreach candidate $candidates {
+    set scope [lindex $candidate 3]
+    if {![dict exists $scopes [$scope getName]]} {
+      dict set scopes [$scope getName] [sinks_below $scope]
+    }
+    set start [clock milliseconds]
+    set undo [try_candidate $candidate]
+    set made [clock milliseconds]
+    set score [candidate_score $pin [dict get $scopes [$scope getName]] $baseline]
+    set timed [clock milliseconds]
+    lappend scored [concat $score [list $candidate]]
+    {*}$undo
+    puts [format "eco_top: outliers: %s end, tried %s: spread %.1f ps (%d registers read again; %d + %d + %d ms)" \
+      $side [lindex $candidate 0] [lindex $score 2] [llength [dict get $scopes [$scope getName]]] \
+      [expr {$made - $start}] [expr {$timed - $made}] [expr {[clock milliseconds] - $timed}]]
+  }
+  foreach entry [lsort -real -index 0 [lsort -real -index 1 $scored]] {
+    lassign $entry - - value candidate
+    if {$value > $spread - $::outlier_gain} {
+      break
+    }
+    if {[lindex $candidate 0] in $::outlier_refused} {
+      continue
+    }
+    set undo [try_candidate $candidate]
+    set setup [setup_worst]
+    if {$setup >= $setup_floor} {
+      lappend ::outlier_applied [list $candidate $undo]
+      puts [format "eco_top: outliers: %s end %s: %s, spread %.1f ps (was %.1f), setup %.1f ps" \
+        $side [get_full_name $pin] [lindex $candidate 0] $value $spread $setup]
+      return 1
+    }
+    puts [format "eco_top: outliers: %s end %s: %s refused, setup %.1f ps" \
+      $side [get_full_name $pin] [lindex $candidate 0] $setup]
+    lappend ::outlier_refused [lindex $candidate 0]
+    {*}$undo
+  }
+  return 0
+}
+
+proc outlier_changes {} {
+  # The estimator's source is set as the hold repair sets it.
+  est::set_parasitics_src placement
+  set_wire_rc -clock -layer M5
+  # The layers a net's pins join by vias. Without them a buffer's new net
+  # to one register (a signal net to the estimator until the clock network
+  # is traced again) crashed in est::computeAverageCutResistance.
+  set tech [[ord::get_db] getTech]
+  est::add_signal_layer_cmd [$tech findLayer M2]
+  est::add_clk_layer_cmd [$tech findLayer M5]
+  set setup [setup_worst]
+  set setup_floor [expr {min($setup, $::outlier_setup_floor)}]
+  set lates [lsort -real [lmap row [top_sink_arrivals] {lindex $row 1}]]
+  set ::outlier_median [lindex $lates [expr {[llength $lates] / 2}]]
+  lassign [top_ends] late late_pin early early_pin
+  puts [format "eco_top: outliers before: top spread %.1f ps, latest %s %.1f ps, earliest early %s %.1f ps, median late %.1f ps, setup %.1f ps" \
+    [expr {$late - $early}] [get_full_name $late_pin] $late [get_full_name $early_pin] $early $::outlier_median $setup]
+  for {set round 1} {$round <= $::outlier_rounds} {incr round} {
+    set gained [outlier_round late $setup_floor]
+    incr gained [outlier_round early $setup_floor]
+    if {!$gained} {
+      break
+    }
+  }
+  # The nets that candidates touched and gave back keep the estimate of
+  # their last trial. So the routed parasitics are read once more, and the
+  # nets that the changes kept touch are estimated again (their extracted
+  # networks name pins they no longer have).
+  if {[llength $::outlier_applied] > 0} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::build_dir/6_2_route.spef
+    }
+    set touched {}
+    foreach entry $::outlier_applied {
+      set buffer [lindex $entry 1 1]
+      lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet] [lindex $entry 1 3]
+    }
+    estimate_nets [lsort -unique $touched]
+  }
+  lassign [top_ends] late late_pin early early_pin
+  puts [format "eco_top: outliers after: %d changes, top spread %.1f ps, latest %s %.1f ps, earliest early %s %.1f ps, setup %.1f ps" \
+    [llength $::outlier_applied] [expr {$late - $early}] [get_full_name $late_pin] $late [get_full_name $early_pin] $early [setup_worst]]
+}
+
 proc level_changes {} {
   global balance_corner pad_masters size_masters
   set block [ord::get_db_block]
@@ -202,6 +599,7 @@ proc level_changes {} {
   set lanes [lsort $lanes]
   stop_on [expr {[llength $lanes] != 8}] "[llength $lanes] lanes, not 8"
   trim_report before $lanes
+  outlier_changes
 
   # The controller's clock inputs: from the shared trunk, past the branch and
   # any pad that the tree step put ahead of the controller.
@@ -333,40 +731,15 @@ proc level_changes {} {
     puts [format "eco_top: trim: %s %s (was %s), worst pairing %.1f ps" [$inst getName] $best $kept $best_worst]
   }
 
-  # The core clock's branch from the trunk down (the scan clock's branch,
-  # lane_clkbuf_* as well, hangs on its own port).
-  trim_report pads $lanes
-  set branch {}
-  set nets [list [[$trunk findITerm Y] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match lane_clkbuf_* [$load getName]]} {
-        lappend branch $load
-        lappend nets [[$load findITerm Y] getNet]
-      }
-    }
-  }
-  stop_on [expr {[llength $branch] == 0}] "no lane branch on the trunk"
-  foreach inst $branch {
-    set index [$inst getName]
-    set below [lanes_below [[$inst findITerm Y] getNet]]
-    set kept [[$inst getMaster] getName]
-    set best $kept
-    set best_worst [tcl::mathfunc::max {*}[lmap lane $below {lane_worst $lane}]]
-    foreach master $size_masters {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      set worst [tcl::mathfunc::max {*}[lmap lane $below {lane_worst $lane}]]
-      if {$worst < $best_worst - 0.5} {
-        set best $master
-        set best_worst $worst
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    puts [format "eco_top: trim: %s %s (was %s), worst pairing of its lanes %.1f ps" \
-      $index $best $kept $best_worst]
-  }
+  # The lane branch keeps its buffers as the tree step sized them. On run
+  # 33 the trim sized four of them, and the net from lane_clkbuf_1 to
+  # lane_clkbuf_2 and lane_clkbuf_5 (100 um each way), touched by that,
+  # took new guides and came out of the ECO's routing with 23% more
+  # resistance (3,172 to 3,890 ohm): the pins of lanes 4 to 7 came 14 ps
+  # later than the trim had read (196.7 against 182.4 ps for lane 4), which
+  # undid its balance (runs/16). Untouched, the branch is routed again from
+  # its own guides, and only the pads at the controller, whose nets are
+  # short, move the balance.
   trim_report after $lanes
 }
 

@@ -1067,8 +1067,16 @@ routing (run 29: the top's tree 22 to 30 ps earlier once routed, the lane
 pins where placed), so from run 30 the top's hold ECO reads the same
 pairings again on the routed database with its extracted parasitics,
 before it repairs hold, and sets the lane offset there: a pad ahead of the
-top's controller, the sizes of the pads there and of the branch's buffers
-(``flow/scripts/eco_top.tcl``, runs/12). From run 31 the ECO's hold repair
+top's controller and the sizes of the pads there (``flow/scripts/eco_top.tcl``,
+runs/12). Runs 30 to 33 sized the branch's buffers too; from run 34 the
+branch is left as built, since on run 33 a sized buffer gave the long
+branch net new guides and the routed net came 14 ps slower than the ECO had
+read (runs/16). From run 34 the ECO first moves the outlying registers of
+the top's own tree, which sets the floor of the two pairings: a repeater
+from a net higher in the same gated tree for a late leaf group, a delay
+buffer ahead of an early register or leaf, one end a round, while each
+round narrows the top's spread by 0.5 ps or more and setup keeps its slack
+(on run 34, ten changes took the spread from 138.2 to 104.1 ps). From run 31 the ECO's hold repair
 works to a 14 ps margin and reads the lanes' arcs at an early derate of
 0.88 instead of the SDC's 0.95, since flat timing reads the lanes' outputs
 about 12 ps earlier at FF than their timing views give (runs/13).
@@ -1157,12 +1165,14 @@ at the lane pins). Figures inside a lane are the lane's own (run 06).
      -
      -
 
-Insertion and the rx clocks meet their limits. The core clock's skew does
-not. The lanes' register means lie at their pin arrival plus about 201.5 ps,
-that is 459.5 to 547.1 ps, so the top's registers run 45 to 132 ps ahead of
-them, and the lane pins themselves spread by 87.6 ps. The latest sink is a
-lane's lockup latch (``u_lane5/scan_lockup_7``). The miss stands in
-``signoff/pending``.
+On run 10 insertion and the rx clocks met their limits and the core
+clock's skew did not. The lanes' register means lay at their pin arrival
+plus about 201.5 ps, that is 459.5 to 547.1 ps, so the top's registers ran
+45 to 132 ps ahead of them, and the lane pins themselves spread by 87.6 ps.
+The latest sink was a lane's lockup latch (``u_lane5/scan_lockup_7``). With
+the lane branch, the tree step and the ECO described above, run 34 reads
+the core clock at 419.5 ps of insertion and 98.2 ps of skew with OCV and
+CRPR, within both limits (runs/16).
 
 Lockup latches count for insertion but not for skew. The tree drives them,
 so they load it like any sink. In func mode, though, each latch feeds only the

@@ -491,6 +491,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass
      - 55,315 core, skew 123.0 ps routed; SIGNOFF PASS (29)
 
+   * - 34
+     - 318d20a (RTL), 27600df (flow)
+     - pcs_lane
+     - from an empty ``build/`` in one ``make signoff``; the same lane as run 33; whole ``signoff`` run and release run
+     - 8,897
+     - +128.7 (SS)
+     - 0.0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28), release PASS (29)
+
+   * - 34
+     - cc0710c (RTL), 503b9a3 (flow)
+     - pcs_top
+     - one ``make signoff`` from an empty ``build/`` (held 23 minutes before the ECO stage, ``503b9a3`` pulled in then); ECO moves the top tree's outliers, trim by pads only; release run
+     - 48,099
+     - +10.9 (SS, register-file pin, estimate); flat func SS +10.9
+     - 0.0
+     - +9.1 (FF); flat +7.7 func FF, +9.1 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 98.2 ps routed; SIGNOFF PASS (29)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -510,5 +534,6 @@ run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
 ``13_eco_hold_and_run31.rst`` (the lanes' launch in views and flat timing,
 the top's hold margin, run 31), ``14_run32_release.rst`` (one uninterrupted
 ``make signoff``, the release runs), ``15_run33_buffer_flush.rst`` (the
-buffer flush after a short core reset, run 33). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+buffer flush after a short core reset, run 33), ``16_run34_skew.rst`` (the
+top tree's outliers, the trim by pads only, run 34). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

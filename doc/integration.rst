@@ -8,12 +8,13 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The figures rest on run 34, one ``make signoff`` from an empty build folder
-with the lane RTL of commit ``318d20a`` and the top's ECO of commit
-``503b9a3`` (runs/16): ``signoff`` passes at both levels, the top meets
-setup and hold in flat timing across both netlists too, and the core clock's
-skew across the hierarchy meets its limit, 98.2 ps against 100 ps (run 33
-read 123.0 ps, runs 31 and 32 106.3 ps). The block is signed off on run 34 by the
+The figures rest on run 35, one ``make signoff`` from an empty build folder
+at commit ``2df271c``, with the lane RTL of commit ``318d20a`` and the top's
+ECO of commit ``503b9a3`` (runs/17), which gave run 34's figures (runs/16)
+to the digit: ``signoff`` passes at both levels, the top meets setup and
+hold in flat timing across both netlists too, and the core clock's skew
+across the hierarchy meets its limit, 98.2 ps against 100 ps (run 33 read
+123.0 ps, runs 31 and 32 106.3 ps). The block is signed off on run 35 by the
 requirements' criterion. What this leaves
 open is listed at the end.
 
@@ -116,7 +117,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 34
+Insertion and skew at SS, flat across both levels on run 35
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -285,7 +286,7 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
 4 fF. ``scan_en`` and ``test_mode`` are constant in each mode (0 in func, 1 in
 shift) and are not timed.
 
-The mean arrivals at the top's registers on run 34 (flow's extraction,
+The mean arrivals at the top's registers on run 35 (flow's extraction,
 ``7_finish_clocks.rpt``) are below. The hand-off SDC gives each port budget
 against the clock pin of the register whose arrival is nearest that mean
 (``-reference_pin``), so it follows the mean of the database it is written
@@ -490,7 +491,7 @@ Points to note:
 Not checked
 -----------
 
-- Margins are thin on run 34: setup +10.9 ps at SS on a register-file pin
+- Margins are thin on run 35: setup +10.9 ps at SS on a register-file pin
   (an estimate on the typical-only view), hold +9.1 ps at FF, flat func hold +7.7 ps at FF
   across both netlists, and the core clock's skew 1.8 ps under its limit.
 - The lanes' timing views give the lanes' outputs about 12 ps later than
@@ -502,6 +503,6 @@ Not checked
   hold repair reads the lanes early to cover it, and flat timing is the
   reference. The cause was not found.
 - Capture between top and lane registers relies on the flat timing, which
-  passes on run 34.
+  passes on run 35.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

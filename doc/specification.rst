@@ -1170,9 +1170,9 @@ clock's skew did not. The lanes' register means lay at their pin arrival
 plus about 201.5 ps, that is 459.5 to 547.1 ps, so the top's registers ran
 45 to 132 ps ahead of them, and the lane pins themselves spread by 87.6 ps.
 The latest sink was a lane's lockup latch (``u_lane5/scan_lockup_7``). With
-the lane branch, the tree step and the ECO described above, run 34 reads
-the core clock at 419.5 ps of insertion and 98.2 ps of skew with OCV and
-CRPR, within both limits (runs/16).
+the lane branch, the tree step and the ECO described above, runs 34 and
+35 read the core clock at 419.5 ps of insertion and 98.2 ps of skew with
+OCV and CRPR, within both limits (runs/16, runs/17).
 
 Lockup latches count for insertion but not for skew. The tree drives them,
 so they load it like any sink. In func mode, though, each latch feeds only the

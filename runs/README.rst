@@ -515,6 +515,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass
      - 55,315 core, skew 98.2 ps routed; SIGNOFF PASS (29)
 
+   * - 35
+     - 318d20a (RTL), 27600df (flow), at 2df271c
+     - pcs_lane
+     - one uninterrupted ``make signoff`` from an empty ``build/``; the same lane as runs 33 and 34; whole ``signoff`` run and release run
+     - 8,897
+     - +128.7 (SS)
+     - 0.0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28), release PASS (29)
+
+   * - 35
+     - cc0710c (RTL), 503b9a3 (flow), at 2df271c
+     - pcs_top
+     - one uninterrupted ``make signoff`` from an empty ``build/``, no hold; run 34's figures to the digit; release run
+     - 48,099
+     - +10.9 (SS, register-file pin, estimate); flat func SS +10.9
+     - 0.0
+     - +9.1 (FF); flat +7.7 func FF, +9.1 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 98.2 ps routed; SIGNOFF PASS (29), release PASS (30)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -535,5 +559,6 @@ run 29 and why its skew grew after routing), ``12_routed_trim_and_run30.rst``
 the top's hold margin, run 31), ``14_run32_release.rst`` (one uninterrupted
 ``make signoff``, the release runs), ``15_run33_buffer_flush.rst`` (the
 buffer flush after a short core reset, run 33), ``16_run34_skew.rst`` (the
-top tree's outliers, the trim by pads only, run 34). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+top tree's outliers, the trim by pads only, run 34), ``17_run35_repeat.rst``
+(run 34 repeated in one uninterrupted ``make signoff``, run 35). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.

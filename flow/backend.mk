@@ -27,10 +27,11 @@ grt: cts
 route: grt
 	$(call stage,6_2_route,$(BUILD_DIR)/6_1_grt.hash $(BACKEND_SETTINGS) $(SCRIPTS)/route.tcl $(SDC),$(BUILD_DIR)/6_2_route.odb,$(call run,6_2_route,route))
 
-# The top's hold ECO is eco.tcl under eco_top.tcl, which changes only how the
-# hold repair takes its parasitics; the lane's ECO and its hashes stay as they
-# are.
-ECO_SCRIPTS := $(SCRIPTS)/eco.tcl $(if $(filter pcs_top,$(LEVEL)),$(SCRIPTS)/eco_top.tcl)
+# The top's hold ECO is eco.tcl under eco_top.tcl, which adds the top's clock
+# changes, its slew list and how the hold repair takes its parasitics, and ends
+# with the check of clock_loads.tcl; the lane's ECO and its hashes stay as
+# they are.
+ECO_SCRIPTS := $(SCRIPTS)/eco.tcl $(if $(filter pcs_top,$(LEVEL)),$(SCRIPTS)/eco_top.tcl $(SCRIPTS)/clock_loads.tcl)
 ECO_SCRIPT := $(if $(filter pcs_top,$(LEVEL)),eco_top,eco)
 
 eco: route

@@ -227,6 +227,8 @@ set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f
 set outlier_buffers 0
 set outlier_refused {}
 set outlier_applied {}
+set outlier_touched {}
+set outlier_removed {}
 
 # The top's registers and register files on core_clk (their clock pins,
 # read once), and their late and early arrivals at the balance corner, as
@@ -347,6 +349,60 @@ proc driver_inst {net} {
 
 proc is_tree_buffer {inst} {
   expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc is_repeater {inst} {
+  expr {$inst ne "NULL" && ([string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]])}
+}
+
+# A change that takes a group of leaves off their parent net can leave the
+# buffer that drives that net without a load, whether this ECO or the tree
+# step placed it; and that buffer's input net then too, one level up. Each
+# such buffer or inverter has its input cut with the change, so that a trial
+# reads the tree without it, and a kept change removes it with its output net
+# (cut_remove). cut_restore gives a trial's cut inputs back. The ECO ends
+# with the check of clock_loads.tcl over the whole database.
+proc cut_unloaded {net} {
+  set cut {}
+  while {$net ne "NULL" && [clock_loads_count $net] == 0} {
+    set driver [driver_inst $net]
+    if {![is_repeater $driver]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set upper [$input getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    $input disconnect
+    lappend cut [list $input $upper]
+    estimate_nets [list $upper]
+    set net $upper
+  }
+  return $cut
+}
+
+proc cut_restore {cut} {
+  foreach entry [lreverse $cut] {
+    lassign $entry input upper
+    $input connect $upper
+    estimate_nets [list $upper]
+  }
+}
+
+proc cut_remove {cut} {
+  foreach entry $cut {
+    lassign $entry input upper
+    set inst [$input getInst]
+    set output [[$inst findITerm Y] getNet]
+    puts "eco_top: outliers: [$inst getName] ([[$inst getMaster] getName]) left without loads, removed"
+    lappend ::outlier_removed [$inst getName]
+    lappend ::outlier_touched [$upper getName]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
 }
 
 proc inst_xy {inst} {
@@ -479,13 +535,22 @@ proc swap_master {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# Makes a candidate's change and cuts the buffers it leaves without loads;
+# returns the cut and the script that undoes the change, for undo_tried.
 proc try_candidate {candidate} {
   lassign $candidate label make undo scope
   set made [{*}$make]
+  set cut [cut_unloaded [lindex $undo 1]]
   if {[lindex $make 0] eq "outlier_buffer"} {
-    return [list outlier_unbuffer $made {*}$undo]
+    return [list $cut [list outlier_unbuffer $made {*}$undo] $made]
   }
-  return $undo
+  return [list $cut $undo ""]
+}
+
+proc undo_tried {tried} {
+  lassign $tried cut undo
+  cut_restore $cut
+  {*}$undo
 }
 
 proc outlier_round {side setup_floor} {
@@ -507,12 +572,12 @@ proc outlier_round {side setup_floor} {
       dict set scopes [$scope getName] [sinks_below $scope]
     }
     set start [clock milliseconds]
-    set undo [try_candidate $candidate]
+    set tried [try_candidate $candidate]
     set made [clock milliseconds]
     set score [candidate_score $pin [dict get $scopes [$scope getName]] $baseline]
     set timed [clock milliseconds]
     lappend scored [concat $score [list $candidate]]
-    {*}$undo
+    undo_tried $tried
     puts [format "eco_top: outliers: %s end, tried %s: spread %.1f ps (%d registers read again; %d + %d + %d ms)" \
       $side [lindex $candidate 0] [lindex $score 2] [llength [dict get $scopes [$scope getName]]] \
       [expr {$made - $start}] [expr {$timed - $made}] [expr {[clock milliseconds] - $timed}]]
@@ -525,18 +590,24 @@ proc outlier_round {side setup_floor} {
     if {[lindex $candidate 0] in $::outlier_refused} {
       continue
     }
-    set undo [try_candidate $candidate]
+    set tried [try_candidate $candidate]
     set setup [setup_worst]
     if {$setup >= $setup_floor} {
-      lappend ::outlier_applied [list $candidate $undo]
+      lassign $tried cut undo buffer
+      lappend ::outlier_applied [lindex $candidate 0]
+      lappend ::outlier_touched [[lindex $candidate 3] getName] [[lindex $candidate 2 1] getName]
+      if {$buffer ne ""} {
+        lappend ::outlier_touched [[[$buffer findITerm Y] getNet] getName]
+      }
       puts [format "eco_top: outliers: %s end %s: %s, spread %.1f ps (was %.1f), setup %.1f ps" \
         $side [get_full_name $pin] [lindex $candidate 0] $value $spread $setup]
+      cut_remove $cut
       return 1
     }
     puts [format "eco_top: outliers: %s end %s: %s refused, setup %.1f ps" \
       $side [get_full_name $pin] [lindex $candidate 0] $setup]
     lappend ::outlier_refused [lindex $candidate 0]
-    {*}$undo
+    undo_tried $tried
   }
   return 0
 }
@@ -567,22 +638,25 @@ proc outlier_changes {} {
   }
   # The nets that candidates touched and gave back keep the estimate of
   # their last trial. So the routed parasitics are read once more, and the
-  # nets that the changes kept touch are estimated again (their extracted
-  # networks name pins they no longer have).
+  # nets that the kept changes touch, where they remain, are estimated again
+  # (their extracted networks name pins they no longer have).
   if {[llength $::outlier_applied] > 0} {
     foreach corner $::corners {
       read_spef -corner $corner $::build_dir/6_2_route.spef
     }
     set touched {}
-    foreach entry $::outlier_applied {
-      set buffer [lindex $entry 1 1]
-      lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet] [lindex $entry 1 3]
+    foreach name [lsort -unique $::outlier_touched] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} {
+        lappend touched $net
+      }
     }
-    estimate_nets [lsort -unique $touched]
+    estimate_nets $touched
   }
   lassign [top_ends] late late_pin early early_pin
-  puts [format "eco_top: outliers after: %d changes, top spread %.1f ps, latest %s %.1f ps, earliest early %s %.1f ps, setup %.1f ps" \
-    [llength $::outlier_applied] [expr {$late - $early}] [get_full_name $late_pin] $late [get_full_name $early_pin] $early [setup_worst]]
+  puts [format "eco_top: outliers after: %d changes, %d buffers left without loads removed (%s), top spread %.1f ps, latest %s %.1f ps, earliest early %s %.1f ps, setup %.1f ps" \
+    [llength $::outlier_applied] [llength $::outlier_removed] [join $::outlier_removed {, }] [expr {$late - $early}] \
+    [get_full_name $late_pin] $late [get_full_name $early_pin] $early [setup_worst]]
 }
 
 proc level_changes {} {
@@ -758,4 +832,10 @@ trace add execution proc leave {apply {{command code result op} {
   }
 }}}
 
+source [file dirname [info script]]/clock_loads.tcl
 source [file dirname [info script]]/eco.tcl
+
+# The ECO's end: no cell of a clock tree drives nothing (clock_loads.tcl).
+lassign [clock_cells_unloaded [ord::get_db_block]] unloaded dummies
+puts "eco_top: [llength $unloaded] clock cells without loads, $dummies dummy loads of the tree"
+stop_on [expr {[llength $unloaded] > 0}] "clock cells without loads after the ECO: [join $unloaded {, }]"

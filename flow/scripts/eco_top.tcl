@@ -155,25 +155,12 @@ proc level_changes_wanted {} {
   return 1
 }
 
-# A pad ahead of the controller moves every register of the top by its
-# delay, so the top's range is read once (trim_base) and then moved by the
-# arrivals at the controller's clock input.
-proc trim_base {pin} {
-  global top_high top_early_low trim_pin trim_base
-  update_top_range
-  set trim_pin $pin
-  get_property [get_pins $pin] arrival_max_rise
-  set trim_base [list $top_high $top_early_low \
-    [clock_arrival_at [get_pins $pin] core_clk $::balance_corner max] \
-    [clock_arrival_at [get_pins $pin] core_clk $::balance_corner min]]
-}
-
+# The worst pairing over the lanes, with the top's registers read again in
+# full after each change ahead of the controller: a pad there changes the
+# transition into the controller and the port gates as well as the delay,
+# so the top's registers do not move by the controller's arrival alone.
 proc trim_worst {lanes} {
-  global top_high top_early_low trim_pin trim_base
-  lassign $trim_base high early late_base early_base
-  get_property [get_pins $trim_pin] arrival_max_rise
-  set top_high [expr {$high + 1e12 * ([clock_arrival_at [get_pins $trim_pin] core_clk $::balance_corner max] - $late_base)}]
-  set top_early_low [expr {$early + 1e12 * ([clock_arrival_at [get_pins $trim_pin] core_clk $::balance_corner min] - $early_base)}]
+  update_top_range
   tcl::mathfunc::max {*}[lmap lane $lanes {lane_worst $lane}]
 }
 
@@ -747,8 +734,6 @@ proc level_changes {} {
       [$leaf getName] $best $kept $best_high $latest_time $latest]
   }
 
-  set controller_pin [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]
-  trim_base $controller_pin
   set best ""
   set best_worst [trim_worst $lanes]
   puts [format "eco_top: trim: no pad, worst pairing %.1f ps" $best_worst]

@@ -155,12 +155,28 @@ proc level_changes_wanted {} {
   return 1
 }
 
-# The worst pairing over the lanes, with the top's registers read again in
-# full after each change ahead of the controller: a pad there changes the
-# transition into the controller and the port gates as well as the delay,
-# so the top's registers do not move by the controller's arrival alone.
+# The worst pairing over the lanes. A pad ahead of the controller changes the
+# transition into the controller and the port gates as well as the delay, so
+# the top's registers do not move by the controller's arrival alone; they are
+# read again after each change. Only the top's trim_extreme_count latest and
+# earliest registers of a full reading are read (trim_extremes), since a
+# change ahead of the controller moves all of them alike.
+set trim_extreme_count 64
+proc trim_extremes {} {
+  set rows [top_sink_arrivals]
+  set pins {}
+  foreach row [concat [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$::trim_extreme_count - 1}]] \
+      [lrange [lsort -real -increasing -index 2 $rows] 0 [expr {$::trim_extreme_count - 1}]]] {
+    lappend pins [lindex $row 0]
+  }
+  set ::trim_extreme_pins [lsort -unique $pins]
+}
+
 proc trim_worst {lanes} {
-  update_top_range
+  global top_high top_early_low
+  set rows [top_sink_arrivals $::trim_extreme_pins]
+  set top_high [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+  set top_early_low [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
   tcl::mathfunc::max {*}[lmap lane $lanes {lane_worst $lane}]
 }
 
@@ -667,6 +683,7 @@ proc level_changes {} {
   set trunk [$block findInst core_trunk_1]
   stop_on [expr {$trunk eq "NULL"}] "no core_trunk_1"
   set net [[$trunk findITerm Y] getNet]
+  set pads {}
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -675,6 +692,7 @@ proc level_changes {} {
       }
     }
     if {[llength $loads] == 1 && [string match lane_padbuf_* [[[lindex $loads 0] getInst] getName]]} {
+      lappend pads [[lindex $loads 0] getInst]
       set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       continue
     }
@@ -734,61 +752,69 @@ proc level_changes {} {
       [$leaf getName] $best $kept $best_high $latest_time $latest]
   }
 
-  set best ""
-  set best_worst [trim_worst $lanes]
-  puts [format "eco_top: trim: no pad, worst pairing %.1f ps" $best_worst]
+  # The pad ahead of the controller (none or one of pad_masters) and the
+  # sizes of the pads that the tree step put there are chosen together: for
+  # each pad, each of those pads in turn takes the size of size_masters that
+  # leaves the least worst pairing. The best of these is kept if it gains
+  # 0.5 ps or more on the tree as it stands.
+  trim_extremes
+  set kept [lmap inst $pads {[$inst getMaster] getName}]
+  set start_worst [trim_worst $lanes]
+  puts [format "eco_top: trim: as built, worst pairing %.1f ps (pads %s)" $start_worst $kept]
+  set best [list $start_worst "" $kept]
   lassign [[lindex $loads 0] getAvgXY] found x y
-  set pad [pad_buffer [lindex $pad_masters 0] $net $loads $x $y 0 trim_padbuf]
-  foreach master $pad_masters {
-    $pad swapMaster [[ord::get_db] findMaster $master]
+  set pad ""
+  foreach option [concat {{}} $pad_masters] {
+    if {$option ne ""} {
+      if {$pad eq ""} {
+        set pad [pad_buffer $option $net $loads $x $y 0 trim_padbuf]
+      } else {
+        swap_master $pad $option
+      }
+    }
+    foreach inst $pads master $kept {
+      swap_master $inst $master
+    }
     set worst [trim_worst $lanes]
-    puts [format "eco_top: trim: pad %s, worst pairing %.1f ps" $master $worst]
-    if {$worst < $best_worst - 0.5} {
-      set best $master
-      set best_worst $worst
+    set sizes $kept
+    foreach inst $pads index [lsort -integer [lsearch -all $pads *]] {
+      set chosen [lindex $sizes $index]
+      foreach master $size_masters {
+        swap_master $inst $master
+        set value [trim_worst $lanes]
+        if {$value < $worst - 0.05} {
+          set worst $value
+          set chosen $master
+        }
+      }
+      swap_master $inst $chosen
+      lset sizes $index $chosen
+    }
+    puts [format "eco_top: trim: pad %s, pads %s, worst pairing %.1f ps" \
+      [expr {$option eq "" ? "none" : $option}] $sizes $worst]
+    if {$worst < [lindex $best 0] - 0.05} {
+      set best [list $worst $option $sizes]
     }
   }
-  if {$best eq ""} {
-    unpad_buffer $pad 0
+  if {[lindex $best 0] > $start_worst - 0.5} {
+    set best [list $start_worst "" $kept]
+  }
+  lassign $best best_worst option sizes
+  if {$option eq ""} {
+    if {$pad ne ""} {
+      unpad_buffer $pad 0
+    }
     puts "eco_top: trim: no pad ahead of the controller"
   } else {
-    $pad swapMaster [[ord::get_db] findMaster $best]
-    puts "eco_top: trim: pad $best ahead of the controller"
+    swap_master $pad $option
+    puts "eco_top: trim: pad $option ahead of the controller"
   }
-
-  # Finer steps: each pad ahead of the controller, the tree step's and this
-  # one, takes the size that leaves the least worst pairing.
-  set pads {}
-  set pad_net [[$trunk findITerm Y] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$pad_net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && ([string match lane_padbuf_* [$load getName]] || [string match trim_padbuf_* [$load getName]])} {
-        set next $load
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    lappend pads $next
-    set pad_net [[$next findITerm Y] getNet]
+  foreach inst $pads master $sizes was $kept {
+    swap_master $inst $master
+    puts [format "eco_top: trim: %s %s (was %s)" [$inst getName] $master $was]
   }
-  set best_worst [trim_worst $lanes]
-  foreach inst $pads {
-    set kept [[$inst getMaster] getName]
-    set best $kept
-    foreach master $size_masters {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      set worst [trim_worst $lanes]
-      if {$worst < $best_worst - 0.5} {
-        set best $master
-        set best_worst $worst
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    puts [format "eco_top: trim: %s %s (was %s), worst pairing %.1f ps" [$inst getName] $best $kept $best_worst]
-  }
+  puts [format "eco_top: trim: worst pairing %.1f ps on the top's %d outermost registers" \
+    [trim_worst $lanes] [llength $::trim_extreme_pins]]
 
   # The lane branch keeps its buffers as the tree step sized them. On run
   # 33 the trim sized four of them, and the net from lane_clkbuf_1 to

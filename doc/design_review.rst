@@ -84,9 +84,10 @@ First round
      - high
      - Nominal budgets of 560 and 50 ps (core), 250 and 40 ps (rx). Own
        scripts report derated figures with common-path credit.
-     - own clock script on the routed top (``scripts/clock_tree.tcl``, run
-       10): insertion 591.8 ps with OCV passes, skew 214.1 ps fails (a lane's
-       lockup latch latest), an open item
+     - own clock script on the final databases of both levels
+       (``scripts/clock_tree.tcl``, run 36): core clock insertion 417.7 ps
+       and skew 95.0 ps with OCV and CRPR, rx clocks 242.1 ps and
+       60.0 ps, within the limits
    * - R10
      - PHY data holds 0.20 ns at the pin but the input registers are clocked
        up to 350 ps later.

@@ -8,15 +8,14 @@ Ports and registers are in the interface specification, and the design, its
 floorplan and its clock structure in the Silkmoth-PCS specification. Figures
 name the run that made them (``runs/README.rst``).
 
-The figures rest on run 35, one ``make signoff`` from an empty build folder
-at commit ``2df271c``, with the lane RTL of commit ``318d20a`` and the top's
-ECO of commit ``503b9a3`` (runs/17), which gave run 34's figures (runs/16)
-to the digit: ``signoff`` passes at both levels, the top meets setup and
-hold in flat timing across both netlists too, and the core clock's skew
-across the hierarchy meets its limit, 98.2 ps against 100 ps (run 33 read
-123.0 ps, runs 31 and 32 106.3 ps). The block is signed off on run 35 by the
-requirements' criterion. What this leaves
-open is listed at the end.
+The figures rest on run 36, one ``make signoff`` from a clean clone of
+commit ``16e00c9`` with the lane RTL of commit ``318d20a`` and the top's RTL
+of ``cc0710c`` (runs/18): ``signoff`` passes at both levels, the top meets
+setup and hold in flat timing across both netlists too, and the core
+clock's skew across the hierarchy meets its limit, 95.0 ps against
+100 ps. No clock cell of the final databases drives nothing. The block is
+signed off on run 36 by the requirements' criterion. What this leaves open
+is listed at the end.
 
 Outline and layers
 ------------------
@@ -117,7 +116,7 @@ latch and the controller output is unknown in four-state simulation.
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``scan_en`` changes
 only while ``scan_clk`` is low.
 
-Insertion and skew at SS, flat across both levels on run 35
+Insertion and skew at SS, flat across both levels on run 36
 (``scripts/clock_tree.tcl``):
 
 .. list-table::
@@ -128,8 +127,8 @@ Insertion and skew at SS, flat across both levels on run 35
      - skew, without and with 5% OCV, with CRPR
      - limit with OCV
    * - ``core_clk``
-     - 399.5 and 419.5 ps
-     - 70.6 and 98.2 ps
+     - 397.8 and 417.7 ps
+     - 68.2 and 95.0 ps
      - 595 ps, skew 100 ps
    * - ``rx_clk<k>``, each lane
      - 230.6 and 242.1 ps
@@ -139,7 +138,7 @@ Insertion and skew at SS, flat across both levels on run 35
 The skew without derate still takes the early side at the low end of the
 Liberty pin capacitance ranges. The lanes' and the top's registers share
 only one buffer at the clock pin, so derate and that range count almost in
-full on both paths. The core clock meets its skew limit by 1.8 ps, so a
+full on both paths. The core clock meets its skew limit by 5.0 ps, so a
 change to either level's tree needs the skew read again.
 
 Resets
@@ -286,7 +285,7 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
 4 fF. ``scan_en`` and ``test_mode`` are constant in each mode (0 in func, 1 in
 shift) and are not timed.
 
-The mean arrivals at the top's registers on run 35 (flow's extraction,
+The mean arrivals at the top's registers on run 36 (flow's extraction,
 ``7_finish_clocks.rpt``) are below. The hand-off SDC gives each port budget
 against the clock pin of the register whose arrival is nearest that mean
 (``-reference_pin``), so it follows the mean of the database it is written
@@ -300,13 +299,13 @@ from.
      - TT
      - FF
    * - ``core_clk``
-     - 356.2 ps
-     - 262.6 ps
-     - 210.2 ps
+     - 356.4 ps
+     - 262.8 ps
+     - 210.4 ps
    * - ``ring_clk``
-     - 479.5 ps
-     - 359.2 ps
-     - 293.5 ps
+     - 479.8 ps
+     - 359.4 ps
+     - 293.7 ps
 
 The constraints are in ``flow/constraints``: ``pcs_top_func.sdc`` and
 ``pcs_top_shift.sdc`` for sign-off, and ``pcs_top.sdc`` for the flow, in
@@ -483,17 +482,18 @@ Points to note:
   installation's ``sdc.tcl`` for the mean clock arrival of the port budgets,
   so the hand-off SDC is the one the timer wrote after reading them on the
   final database, with those budgets as numbers.
-- ``make signoff`` builds these views as its last step. In runs 28, 29 and
-  34 it wrote all 14 views of each level into ``build/handoff``, and the
-  Liberty views carry the estimate note. Run 34's views are those of the
-  signed-off databases; their margins are listed below.
+- ``make signoff`` builds these views as its last step. In run 36 it wrote
+  all 14 views of each level into ``build/handoff`` from the signed-off
+  databases, and the Liberty views carry the estimate note. Their margins
+  are listed below.
 
 Not checked
 -----------
 
-- Margins are thin on run 35: setup +10.9 ps at SS on a register-file pin
-  (an estimate on the typical-only view), hold +9.1 ps at FF, flat func hold +7.7 ps at FF
-  across both netlists, and the core clock's skew 1.8 ps under its limit.
+- Margins are thin on run 36: setup +6.1 ps at SS (from
+  ``u_port0.u_input0.overflow_valid_q`` to ``u_port0.u_pool.map_n_q[34]``),
+  hold +9.0 ps at FF, flat func hold +6.5 ps at FF across both netlists, and
+  the core clock's skew 5.0 ps under its limit.
 - The lanes' timing views give the lanes' outputs about 12 ps later than
   flat timing at FF and 22 ps later at SS (run 30, paths from the lanes into
   the top's input registers), although the views' arcs carry no derate
@@ -503,6 +503,6 @@ Not checked
   hold repair reads the lanes early to cover it, and flat timing is the
   reference. The cause was not found.
 - Capture between top and lane registers relies on the flat timing, which
-  passes on run 35.
+  passes on run 36.
 - Current density and electromigration are not judged, and no crosstalk
   analysis was run. ASAP7 has no antenna rules, so antennas were not checked.

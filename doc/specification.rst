@@ -1021,69 +1021,59 @@ they are not balanced.
      - a wire from the pin to the lane's pin, 18.1 ps at SS (run 10), no
        register of the top
 
-The plan called for a trunk from the north centre balanced by halves, ports
-and then lanes. In run 10 the tool built one tree for the lane pins and the
-top's registers together and put delay buffers on the lanes' branches, so
-that the lane pins were reached at 258.0 to 345.6 ps and the top's registers
-at 400.3 to 461.4 ps (SS, nominal). With the lane's own insertion on top, the
-lanes' registers came late (below). The idle gate of each lane branch sits
-inside the lane at its pin.
+The core clock's pin drives one BUFx12f, which the top's controller and the
+lane branch share; both levels take common-path credit for it. Behind it:
 
-From run 20 the lanes' ``core_clk`` pins leave the tool's tree and get a
-branch of their own from the clock pin, a binary tree of seven BUFx12f over
-the row (one for all eight lanes, one for each four and each two). Each
-register file's clock pin hangs on its own BUFx6f beside its leaf's buffer.
-The scan clock gets the same structure after run 20: a BUFx12f at its pin
-drives the top's controllers and a twin of the lane branch, padded so that
-each lane's ``scan_clk`` pin trails the top's scan mean as its ``core_clk``
-pin trails the top's core mean.
+- the lane branch: the lanes' ``core_clk`` pins are not in the tool's tree.
+  A binary tree of seven BUFx12f over the row (one for all eight lanes, one
+  for each four and each two) drives them. The idle gate of each lane's
+  branch sits inside the lane at its pin;
+- the top's tree: the tool's tree behind the controller and the four port
+  gates. The tree step (``flow/scripts/cts_lanes.tcl``) moves the leaf of the
+  top's latest register one level up, one leaf at a time, while that brings
+  the latest arrival in by 1 ps or more, and puts a BUFx6f ahead of each leaf
+  that holds one of the earliest 5% of the top's registers. Each register
+  file's clock pin hangs on its own BUFx6f beside its leaf's buffer.
+
+The scan clock has the same structure: a BUFx12f at its pin drives the top's
+controllers and a twin of the lane branch, padded so that each lane's
+``scan_clk`` pin trails the top's scan mean as its ``core_clk`` pin trails
+the top's core mean.
 
 Skew across the hierarchy pairs the latest sink of one level with the
-earliest of the other, and those two clock paths share only what lies ahead
-of the split between the top's controller and the lane branch. From run 29
-the tree step (``flow/scripts/cts_lanes.tcl``) therefore:
+earliest of the other: the top's latest late arrival against a lane's
+earliest early arrival, and a lane's latest late arrival against the top's
+earliest early arrival. Those two clock paths share only the buffer at the
+pin, and the two pairings add up to the top's own spread and the lane's. So
+the flow narrows the top's spread and balances the pairings:
 
-- puts one BUFx12f at the clock pin ahead of both the top's controller and
-  the lane branch, which both levels share and take common-path credit for;
-- moves the leaf of the top's latest register one level up the tree, one
-  leaf at a time, while that brings the latest arrival in by 1 ps or more;
-- puts a BUFx6f in front of each leaf that holds one of the earliest 5% of
-  the top's registers;
-- places each lane so that its two pairings with the top come out equal:
-  the top's latest late arrival against the lane's earliest early arrival,
-  and the lane's latest late arrival against the top's earliest early
-  arrival. The lane's figures after its pin come from the lane's view step
-  (``pcs_lane_clock_SS.txt``, at three input transitions, interpolated at
-  the pin's transition), the top's from the tree itself. A pad ahead of the
-  top's controller covers lanes that come late; the lanes are then moved by
-  the sizes of the branch's buffers, from the root down, since a pad moves a
-  net by 21 to 32 ps at the least.
+- the tree step places each lane so that its two pairings come out equal,
+  from the lane's earliest and latest sinks (written by the lane's view step,
+  ``pcs_lane_clock_SS.txt``, at three input transitions, interpolated at the
+  pin's transition) and the top's tree itself. A pad ahead of the top's
+  controller covers lanes that come late; the lanes are then moved by the
+  sizes of the branch's buffers, from the root down, since a pad moves a net
+  by 21 to 32 ps at the least;
+- the top's ECO (``flow/scripts/eco_top.tcl``) works on the routed database
+  with its extracted parasitics, before the hold repair. It first moves the
+  outlying registers of the top's own tree, one end a round: a repeater from
+  a net higher in the same gated tree for the leaf group of the latest
+  register, a delay buffer ahead of the earliest register or its leaf. A
+  change is kept if it narrows the top's spread by 0.5 ps or more and the
+  worst setup slack stays at min(its value before, 10 ps); a buffer that it
+  leaves without loads is removed with it. The ECO then reads the pairings
+  again and sets the lane offset with a pad ahead of the top's controller and
+  the sizes of the pads there; the lane branch keeps its buffers as the tree
+  step sized them;
+- the ECO's hold repair works to a 14 ps margin and reads the lanes' arcs at
+  an early derate of 0.88 instead of the SDC's 0.95, since flat timing reads
+  the lanes' outputs about 12 ps earlier at FF than their timing views give
+  (runs/13).
 
-Run 29 (commit ``9930e83``) placed the lanes by their offset in late
-arrivals alone; the pairings as the objective came after it (runs/11).
-
-The placement estimate of the top's long clock nets is slower than their
-routing (run 29: the top's tree 22 to 30 ps earlier once routed, the lane
-pins where placed), so from run 30 the top's hold ECO reads the same
-pairings again on the routed database with its extracted parasitics,
-before it repairs hold, and sets the lane offset there: a pad ahead of the
-top's controller and the sizes of the pads there (``flow/scripts/eco_top.tcl``,
-runs/12). Runs 30 to 33 sized the branch's buffers too; from run 34 the
-branch is left as built, since on run 33 a sized buffer gave the long
-branch net new guides and the routed net came 14 ps slower than the ECO had
-read (runs/16). From run 34 the ECO first moves the outlying registers of
-the top's own tree, which sets the floor of the two pairings: a repeater
-from a net higher in the same gated tree for a late leaf group, a delay
-buffer ahead of an early register or leaf, one end a round, while each
-round narrows the top's spread by 0.5 ps or more and setup keeps its slack
-(on run 34, ten changes took the spread from 138.2 to 104.1 ps). From run 31 the ECO's hold repair
-works to a 14 ps margin and reads the lanes' arcs at an early derate of
-0.88 instead of the SDC's 0.95, since flat timing reads the lanes' outputs
-about 12 ps earlier at FF than their timing views give (runs/13).
-
-Until run 28 the lanes were placed by their mean insertion against the mean
-of the top's registers, and neither the shared buffer nor the leaf moves
-were in the flow.
+The ECO ends with a check (``flow/scripts/clock_loads.tcl``): no buffer,
+inverter or clock gate of a clock tree may drive nothing. The tree's dummy
+loads, which the tool hangs on leaf nets with their outputs open to balance
+them (``clkload`` cells), are counted apart.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -1096,10 +1086,8 @@ of skew leaves 50 ps nominal. The core clock splits 285 ps of trunk to the lane
 pins and 270 ps inside a lane, and its skew 20 ps inside a lane, 15 ps between
 lane pins and 15 ps from the top's registers to the lanes' mean.
 
-We read the as-built figures at SS on run 10, the routed top with the lanes
-off the M6 pitch, flat across the hierarchy with the extracted parasitics of
-both levels (``scripts/clock_tree.tcl``, and the same session for the arrivals
-at the lane pins). Figures inside a lane are the lane's own (run 06).
+The as-built figures are read at SS on run 36, flat across the hierarchy
+with the extracted parasitics of both levels (``scripts/clock_tree.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -1107,48 +1095,18 @@ at the lane pins). Figures inside a lane are the lane's own (run 06).
    * - figure
      - plan, nominal
      - as built, nominal
-     - as built, 5% OCV
+     - as built, 5% OCV, skew with CRPR
      - limit, 5% OCV
    * - ``core_clk`` insertion across the hierarchy
      - 560 ps
-     - 563.7 ps
-     - 591.8 ps
+     - 397.8 ps
+     - 417.7 ps
      - 595 ps
    * - ``core_clk`` skew across the hierarchy
      - 50 ps
-     - 175.4 ps
-     - 214.1 ps
+     - 68.2 ps
+     - 95.0 ps
      - 100 ps
-   * - ``core_clk``, top pin to the lanes' controllers
-     - 285 ps
-     - 258.0 to 345.6 ps
-     - 270.9 to 362.9 ps
-     -
-   * - ``core_clk``, top pin to the top's controller
-     -
-     - 127.9 ps
-     - 134.3 ps
-     -
-   * - ``core_clk`` inside a lane, mean and latest
-     - 270 ps
-     - 201.5 and 226.3 ps
-     -
-     -
-   * - ``core_clk`` spread inside a lane
-     - 20 ps
-     - 29.2 ps
-     -
-     -
-   * - ``core_clk`` spread between the lane pins
-     - 15 ps
-     - 87.6 ps
-     -
-     -
-   * - ``core_clk`` at the top's registers
-     - within 15 ps of the lanes' mean
-     - 400.3 to 461.4 ps, mean 414.7 ps
-     -
-     -
    * - ``rx_clk<k>`` insertion, each lane
      - 250 ps
      - 230.6 ps
@@ -1156,31 +1114,22 @@ at the lane pins). Figures inside a lane are the lane's own (run 06).
      - 350 ps
    * - ``rx_clk<k>`` skew, each lane
      - 40 ps
-     - 43.6 ps
-     - 51.5 ps
+     - 41.0 ps
+     - 60.0 ps
      - 80 ps
-   * - ``ring_clk``, top pin to the lanes' controllers
-     - none set
-     - 378.0 to 461.1 ps
-     -
-     -
 
-On run 10 insertion and the rx clocks met their limits and the core
-clock's skew did not. The lanes' register means lay at their pin arrival
-plus about 201.5 ps, that is 459.5 to 547.1 ps, so the top's registers ran
-45 to 132 ps ahead of them, and the lane pins themselves spread by 87.6 ps.
-The latest sink was a lane's lockup latch (``u_lane5/scan_lockup_7``). With
-the lane branch, the tree step and the ECO described above, runs 34 and
-35 read the core clock at 419.5 ps of insertion and 98.2 ps of skew with
-OCV and CRPR, within both limits (runs/16, runs/17).
+Insertion and the rx clocks meet their limits with room, and the core clock's
+skew meets its limit by 5.0 ps. Its worst pair is the top's latest register
+(``u_port2.u_records1.payload_n_q[330]``) against a lane's earliest
+(``u_lane2/u_core.u_delineation.slot1_word[22]``). The nominal skew is above
+the plan's 50 ps; the limit, set with OCV, holds.
 
 Lockup latches count for insertion but not for skew. The tree drives them,
 so they load it like any sink. In func mode, though, each latch feeds only the
 scan input of the next segment's first flop, which ``scan_en`` holds off, so
 no functional path starts at a latch and its arrival takes no part in any
 setup or hold check on ``core_clk``. In shift the latches are timed on
-``scan_clk``. ``scripts/clock_tree.tcl`` measures skew that way from commit
-``0333494`` on.
+``scan_clk``. ``scripts/clock_tree.tcl`` measures skew that way.
 
 PHY inputs
 ~~~~~~~~~~

@@ -539,6 +539,30 @@ slack. A dash means the stage does not give the figure.
      - 0 router markers; DRC, LVS, routing pass
      - 55,315 core, skew 98.2 ps routed; SIGNOFF PASS (29), release PASS (30)
 
+   * - 36
+     - 318d20a (RTL), 27600df (flow), at 16e00c9
+     - pcs_lane
+     - run 35's lane, up to date by content in one ``make signoff`` from a clean clone; whole ``signoff`` run and release run
+     - 8,897
+     - +128.7 (SS)
+     - 0.0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 3,124.1 die, SIGNOFF PASS (28), release PASS (29)
+
+   * - 36
+     - cc0710c (RTL), 16e00c9 (flow)
+     - pcs_top
+     - one ``make signoff`` from a clean clone on run 35's stages; the ECO made again on run 35's routed database, removing the clock buffers its changes empty, the trim's pad and sizes chosen together; release run
+     - 48,099
+     - +6.1 (SS); flat func SS +6.1
+     - 0.0
+     - +9.0 (FF); flat +6.5 func FF, +9.0 shift FF
+     - 0
+     - 0 router markers; DRC, LVS, routing pass
+     - 55,315 core, skew 95.0 ps routed; SIGNOFF PASS (29), release PASS (30)
+
 Records: ``01_top_size.rst`` (top cell count), ``02_lane_placement_constraints.rst``
 (unconstrained scan enables), ``03_bonded_reorder.rst`` (record flush on a
 break), ``00_sizing.rst`` (cell counts and ``LOCK_OFFSETS``),
@@ -560,5 +584,7 @@ the top's hold margin, run 31), ``14_run32_release.rst`` (one uninterrupted
 ``make signoff``, the release runs), ``15_run33_buffer_flush.rst`` (the
 buffer flush after a short core reset, run 33), ``16_run34_skew.rst`` (the
 top tree's outliers, the trim by pads only, run 34), ``17_run35_repeat.rst``
-(run 34 repeated in one uninterrupted ``make signoff``, run 35). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
+(run 34 repeated in one uninterrupted ``make signoff``, run 35),
+``18_run36_clock_loads.rst`` (no clock buffer without loads after the
+top's ECO, the trim's pad and sizes chosen together, run 36). Runs 07 to 13 are on the lane of run 06, runs 20 to 24 on
 the lane of run 19. Run 18 crashed in the tool before it gave a figure.
